@@ -207,3 +207,12 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 94,053 with macros, 50% (tree)
      - 49,328
+   * - `Top, trunk nodes kept off the SRAM columns <gldpc_top_trunk_inner_nodes.rst>`_
+     - global route, setup and hold repaired
+     - 0.0 (-251.3 before repair)
+     - 0
+     - +1.9 (-81.4 before repair)
+     - 0
+     - \-
+     - 94,368 with macros, 51%
+     - 51,390

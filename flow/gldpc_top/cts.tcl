@@ -51,9 +51,11 @@ set clock_box [lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0]
 set clock_pin_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 
 # A point on a macro or in its 2 um halo moves sideways to the nearest free spot, which is a pin channel
-# between SRAM columns or a channel between tiles.
-proc free_point {x y} {
-    global obstacles
+# between SRAM columns or a channel between tiles. An inward point moves to the side nearer the middle of
+# the die instead, so that a trunk node that falls on an end zone's SRAM column stays on the spine's side
+# of it (see "Trunk" below).
+proc free_point {x y {inward 0}} {
+    global obstacles die_width
     set clearance 3.0
     for {set tries 0} {$tries < 4} {incr tries} {
         set moved 0
@@ -62,7 +64,11 @@ proc free_point {x y} {
             if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
                 set left [expr {$x0 - $clearance}]
                 set right [expr {$x1 + $clearance}]
-                set x [expr {($x - $left < $right - $x && $left > 0) ? $left : $right}]
+                if {$inward} {
+                    set x [expr {$x > $die_width / 2.0 ? $left : $right}]
+                } else {
+                    set x [expr {($x - $left < $right - $x && $left > 0) ? $left : $right}]
+                }
                 set moved 1
             }
         }
@@ -74,9 +80,9 @@ proc free_point {x y} {
 # Buffer of the trunk at a point, driven from a net; returns its output net
 # New nets never take the name of an instance, which Verilator refuses in the netlists that the scan and
 # function checks simulate.
-proc trunk_buffer {name input x y} {
+proc trunk_buffer {name input x y {inward 0}} {
     global block db clock_trunk_buffer trunk_buffers
-    lassign [free_point $x $y] x y
+    lassign [free_point $x $y $inward] x y
     set buffer [odb::dbInst_create $block [$db findMaster $clock_trunk_buffer] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -115,6 +121,11 @@ foreach inst [$block getInsts] {
 # channel to the middle of the spine. From there a binary tree of equal arms runs east and west along the
 # spine, so that every tap lies the same wire length and buffer count from the pin. Arms longer than the
 # segment length get repeaters at equal steps.
+# The inner nodes and repeaters stay on the spine's side of the end zones' SRAM columns, and only the last
+# arms cross them. An inner node at x = 743 um, moved by the nearer-side rule into the pin channel between
+# the first and second east columns, sent both its input and its return arm to x = 690 um across the first
+# column; the router took them 213 and 265 um around the column, for 55 to 117 um arms, and the east taps
+# came 123 to 136 ps after the tree's estimate (record "Top, clock trunk against the global route").
 set sinks {}
 set clock_net [$clock_bterm getNet]
 foreach iterm [$clock_net getITerms] {
@@ -143,7 +154,8 @@ for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
                 if {$step < $steps} {
                     append name _repeater
                 }
-                set input [trunk_buffer $name $input $step_x $spine_y]
+                set inward [expr {$level < $clock_trunk_levels || $step < $steps}]
+                set input [trunk_buffer $name $input $step_x $spine_y $inward]
             }
             lappend next [list $input [expr {$x + $sign * $arm}]]
         }

@@ -27,7 +27,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
 if {$grt_hold_repair} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_hold $hold_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
 }
 global_route -start_incremental
 detailed_placement

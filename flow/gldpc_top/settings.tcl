@@ -123,11 +123,15 @@ set max_routing_layer M7
 set min_clock_layer M4
 set overflow_rounds 15
 # Setup repair on the guides stops after this many iterations. With the branches as leveled by the tree,
-# it swung between -168 and -581 ps over 365 iterations. Hold repair there is off: with the end zones' clock
-# arms detoured by the router, 1,471 endpoints missed hold by up to 105 ps on the guides, and 45 minutes of
-# repair took their total miss only from -39.1 to -30.6 ns (record "Top, clock trunk against the global
-# route").
+# it swung between -168 and -581 ps over 365 iterations. Hold repair there was off while the end zones'
+# clock arms were detoured by the router: 1,471 endpoints missed hold by up to 105 ps on the guides, and
+# 45 minutes of repair took their total miss only from -39.1 to -30.6 ns (record "Top, clock trunk against
+# the global route"). The trunk's inner nodes now stay out of the end zones, and hold is repaired.
 set repair_iterations 150
-set grt_hold_repair 0
+set grt_hold_repair 1
+# Hold repair may use the platform's delay cells, which its *xp* restriction bars, in the stage that
+# repairs hold on the guides. These are the library's hold buffers; the largest, HB4xp67, takes 0.102 um2
+# against 0.073 um2 for BUFx2 (Liberty areas).
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The detailed router stops after this many iterations at most.
 set route_iterations 20
