@@ -518,15 +518,21 @@ timing run across both levels checks this. The registers on port paths (packer
 inputs, output buffer, in_ready) are kept near the mean arrival of the tree,
 because port budgets count from it.
 
-Known fault: on the spine's line (y = 110 um) the trunk's arms into the end
-zones cross the SRAM columns, where M4 is blocked and M5 and M6 carry the
-columns' straps and the end zones' buses. The global router takes them there
-with detours of up to twice their length, and the east taps arrive 123 to 136
-ps later than the tree's estimate, so the leveled tree misses hold by up to
-105 ps on the routed guides (run record "Top, clock trunk against the global
-route"). The end zones need a clock path that does not cross the columns on
-those layers: a gap in the SRAM stacks at the spine's height, or trunk arms
-there that are routed before the signals.
+The trunk's inner nodes and repeaters stand on the spine's side of the end
+zones' SRAM columns, and only the last arms, to the taps at x = 53 and 796
+um, cross a column. Where a node fell on a column and moved into the pin
+channel beyond it, both of its arms crossed the column, which blocks M4 and
+whose M5 and M6 carry its straps and the end zones' buses. The global router
+detoured those arms to twice their length, and the east taps came 123 to 136
+ps later than the tree's estimate (run record "Top, clock trunk against the
+global route"). With the nodes kept inward the trunk is even to within 22 ps
+on the guides (run record "Top, trunk nodes kept off the SRAM columns").
+
+Known fault: the leaf trees and clock gates of the east end zone still cross
+the SRAM columns, and their registers come 63 to 75 ps later on the guides
+than the tree estimates. Global route repairs the resulting hold misses (81
+ps at worst) with about 1,200 buffers. A clock gate there should stand beside
+its tree's root buffer, on the same side of a column.
 
 Inside the tile, clk enters at the middle of the pin edge and feeds a
 balanced tree over the lane columns and the band above. Clock routing uses M4

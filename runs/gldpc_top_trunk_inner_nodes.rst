@@ -89,7 +89,7 @@ Most of the setup miss before repair was slew: once 346 nets had been
 buffered, 92 endpoints were left, and setup repair closed them in 168
 iterations. Hold was repaired to +1.9 ps, under the 10 ps margin but with no
 endpoint below zero; 1,106 endpoints took about 1,200 buffers. Hold repair
-ran 1,120 iterations in about 35 minutes. From iteration 780 on it held the
+ran 1,120 iterations in about 40 minutes. From iteration 780 on it held the
 worst endpoint (a scan input of the output buffer's slot 1) at -3.7 ps while
 it took other endpoints up to the margin, and then it closed that one too.
 

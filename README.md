@@ -18,37 +18,37 @@ simulation and equivalence; its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv). Open on the pending list: 19 clock
 pins and 82 signal pins over their slew limits, and its mutant score (run
 records "Tile, routing ECO" and "Tile, rerouting ECO for the slow pins").
-The top has a designed clock tree and reaches global route with no overflow
-and setup met after repair, but its end zones' clock arms detour around the
-SRAM columns, and hold misses by up to 105 ps there on the guides (record
-"Top, clock trunk against the global route"). Its detailed route was running
-at the commit below; it has no GDS, views or sign-off run yet.
+The top has a designed clock tree and reaches global route with no overflow,
+setup met and hold met (+1.9 ps) after repair on the guides, now that the
+clock trunk's inner nodes stay off the end zones' SRAM columns (record "Top,
+trunk nodes kept off the SRAM columns"). Its detailed route was running at
+the commit below; it has no GDS, views or layout sign-off run yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's latest figures
 come from the scripts of commit ce8ff8c (rebuilt byte-identical at 7c7d687),
-and the top's from those of commit cedb4ef.
+and the top's from those of commit a36d909.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
 | Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 35,568 routed (TEST_PATTERNS = 16) | Tile, second pass to global route |
-| Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 48,760 after its tree, 49,328 after global route | Top, first synthesis; Top, clock trunk against the global route |
+| Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route | Top, first synthesis; Top, trunk nodes kept off the SRAM columns |
 | Engine cells, placed | about 225,000 | 308,451 (+37%), open | top 42,715 + 8 x tile 33,217 |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps | Tile, second pass to global route; Top, SRAM stacks centered on the spine |
-| Setup after routing, sign-off at SS | met | tile +7.4 ps after the routing ECO (-42.7 ps on the route before it); top +0.3 ps on its global route's guides after repair, not yet routed | Tile, routing ECO; Top, clock trunk against the global route |
-| Hold, sign-off at FF, 8 ps | met | tile +2.0 ps at FF, +8.7 TT, +16.9 SS; top met with 10 ps margin after its tree, -105.4 ps on its global route's guides (hold repair left off there) | Tile, routing ECO; Top, clock trunk against the global route |
+| Setup after routing, sign-off at SS | met | tile +7.4 ps after the routing ECO (-42.7 ps on the route before it); top 0.0 ps on its global route's guides after repair, not yet routed | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
+| Hold, sign-off at FF, 8 ps | met | tile +2.0 ps at FF, +8.7 TT, +16.9 SS; top +1.9 ps on its global route's guides after repair (-81.4 ps before) | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
 | Port registers from their mean clock arrival | within 47.1 ps | tile 30.9 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, routing ECO; Top, clock trunk against the global route |
 | Clock pin slew at TT | at most 60 ps | tile 74.5 ps on 19 of 4,642 pins after the ECO | Tile, routing ECO |
 | Signal slew | at most 320 ps | tile 82 pins over at SS after the ECO (worst 377 ps) | Tile, routing ECO |
-| SLVT share | at most 25% a level | tile 1.7% after the ECO; top 0.8% after global route | Tile, routing ECO; Top, clock trunk against the global route |
+| SLVT share | at most 25% a level | tile 1.7% after the ECO; top 0.4% after global route | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
-| Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, clock trunk against the global route |
+| Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top routing | Tile, detailed route to zero markers; Tile, routing ECO |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, routing ECO |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top not measured | Tile, routing ECO |
@@ -80,10 +80,11 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:');
-* the top's clock distribution through the end zones, where the router
-  detours the trunk's arms around the SRAM columns and hold misses by up to
-  105 ps; its hold repair, detailed route, GDS, views and sign-off run, its
-  power and IR check from the bumps, and flat timing across both levels;
+* the top's detailed route, GDS, views and layout sign-off run, its power
+  and IR check from the bumps, and flat timing across both levels. The
+  end zones' leaf trees still cross the SRAM columns and come 63 to 75 ps
+  later on the guides than the tree estimates, which hold repair at global
+  route covers with about 1,200 buffers;
 * the engine's cell total (308,451 against about 225,000), which follows from
   TEST_PATTERNS = 16 and the top's inverters and repair buffers.
 
