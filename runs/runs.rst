@@ -108,6 +108,15 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 router markers
      - \-
      - \-
+   * - `Tile, slew ECO with a partial reroute <gldpc_tile_slew_eco.rst>`_
+     - slew ECO, GDS, sign-off (full run)
+     - +2.6 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 4,694 (66%)
+     - 35,579
    * - `Tile, mutants after the result-register change <gldpc_tile_mutants.rst>`_
      - mutants, 24 of 30
      - \-

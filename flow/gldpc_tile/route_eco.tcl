@@ -1,6 +1,8 @@
-# Routing ECO: threshold-voltage swaps on the routed database
-# An LVT cell and its SLVT twin differ only in their implant layers, so a swap leaves every pin and wire
-# where it was and needs no new routing.
+# Routing ECO on the routed database
+# Registers on overlong clock leaves move to a nearer leaf of their own gate, drivers of slow signal nets
+# are moved to their loads or sized up, and hold is repaired, with only the nets that these edits touch
+# rerouted. Threshold-voltage swaps follow on the extracted routes. An LVT cell and its SLVT twin differ
+# only in their implant layers, so a swap leaves every pin and wire where it was.
 
 source flow/scripts/setup.tcl
 source flow/scripts/read_extracted.tcl
@@ -8,18 +10,377 @@ open_stage 7_route propagated
 set block [ord::get_db_block]
 
 # The detailed route must be clean.
+proc route_markers {report} {
+    set channel [open $report]
+    set markers [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
+    close $channel
+    return $markers
+}
 set report $build_dir/reports/7_route_drc.rpt
-set channel [open $report]
-set markers [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
-close $channel
+set markers [route_markers $report]
 if {$markers > 0} {
     error "route_eco: the detailed route left $markers markers in $report"
 }
 
 # Parasitics of the routed wires
+# The estimator is set up first, so that it can later estimate the edited nets while every other net
+# keeps its extracted values.
+estimate_parasitics -placement
 read_extracted 7_route
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_of {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_slew {iterm} {
+    set pin [pin_of $iterm]
+    if {$pin eq ""} {
+        return 0
+    }
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc worst_load_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [pin_slew $iterm])}]
+        }
+    }
+    return $worst
+}
+
+proc center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc is_register {inst} {
+    regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+proc nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Steiner estimate of each net, with the delays behind it computed again
+proc estimate {nets} {
+    foreach net $nets {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        est::estimate_parasitic_net [get_nets -of_objects [pin_of $iterm]]
+    }
+    sta::delays_invalid
+}
+
+# Only the given cells move; the rest are locked in place meanwhile.
+proc legalize {cells} {
+    global block
+    set free [dict create]
+    foreach inst $cells {
+        dict set free $inst 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The smallest size of the same cell and flavor with at least twice the drive, else the largest
+proc stronger {master} {
+    global dont_use_cells
+    set form {^(.+?)x(\d+)f?_(ASAP7_75t_\w+)$}
+    if {![regexp $form $master -> family drive flavor]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp $form $name -> other size other_flavor] || $other ne $family || $other_flavor ne $flavor
+                || $size <= $drive} continue
+            set banned 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set banned 1
+                }
+            }
+            if {$banned} continue
+            set enough [expr {$size >= 2 * $drive}]
+            set best_enough [expr {$best_drive >= 2 * $drive}]
+            if {$best eq "" || ($enough && (!$best_enough || $size < $best_drive))
+                || (!$enough && !$best_enough && $size > $best_drive)} {
+                set best $name
+                set best_drive $size
+            }
+        }
+    }
+    return $best
+}
+
+# The clock gate or port above a clock buffer
+proc clock_root {inst} {
+    while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst $driver
+    }
+    return [$inst getName]
+}
+
+# What the edits may change
+# The global router takes the guides of the route, so that only nets whose pins change get new ones.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+read_guides $build_dir/6_grt.guide
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Clock leaves
+# The tree clustered some registers with a leaf whose other registers sit 50 to 90 um away, and their
+# routed leaf wires came out too slow. Each register whose clock pin is over the limit moves to the leaf
+# of its own clock gate whose driver is nearest to it, which keeps it in its branch of the tree. A leaf
+# driver left without load is removed.
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            dict lappend leaves [clock_root $driver] $driver
+            break
+        }
+    }
+}
+set leaf_nets {}
+set count 0
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {[pin_slew $iterm] <= $eco_clock_slew} continue
+    set net [$iterm getNet]
+    set own [driver_of $net]
+    if {$own eq "NULL" || ![dict exists $leaves [clock_root $own]]} continue
+    set where [center $iterm]
+    set nearest $own
+    set best [distance $where [center [output_of $own]]]
+    foreach leaf [dict get $leaves [clock_root $own]] {
+        set gap [distance $where [center [output_of $leaf]]]
+        if {$gap < $best} {
+            set best $gap
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq $own} continue
+    set target [[output_of $nearest] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    foreach changed [list $net $target] {
+        if {$changed ni $leaf_nets} {
+            lappend leaf_nets $changed
+        }
+    }
+    incr count
+}
+foreach net $leaf_nets {
+    if {[llength [$net getITerms]] > 1} continue
+    set driver [driver_of $net]
+    set leaf_nets [lsearch -all -inline -not -exact $leaf_nets $net]
+    lappend leaf_nets [[$driver findITerm A] getNet]
+    puts "route_eco: [$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+estimate $leaf_nets
+puts "route_eco: $count registers moved to a nearer clock leaf"
+
+# Signal slew
+# Some placement buffers stand beside their driver, 40 to 90 um from their loads, and the routed wire's
+# resistance gives the far loads the slew. Such a buffer moves to the middle of its loads. A driver whose
+# own output is slow takes a stronger size instead. Each round is legalized and estimated before the
+# next one looks again.
+set moved {}
+for {set round 1} {$round <= 3} {incr round} {
+    set edited {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set worst [worst_load_slew $net]
+        if {$worst <= $eco_signal_slew} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || $driver in $edited} continue
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUF} $master] && [pin_slew [output_of $driver]] < $worst / 2 && $driver ni $moved} {
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [center $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+            $driver setLocation [expr {$sum_x / $loads - [[$driver getMaster] getWidth] / 2}] \
+                [expr {$sum_y / $loads - [[$driver getMaster] getHeight] / 2}]
+            $driver setPlacementStatus PLACED
+            lappend moved $driver
+        } else {
+            set bigger [stronger $master]
+            if {$bigger eq ""} continue
+            replace_cell [$driver getName] $bigger
+        }
+        lappend edited $driver
+    }
+    puts "route_eco: signal round $round, [llength $edited] drivers moved or sized up"
+    if {[llength $edited] == 0} break
+    legalize $edited
+    estimate [nets_of $edited]
+}
+
+# Edited cells and nets
+set edited $moved
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        if {$inst ni $edited} {
+            lappend edited $inst
+        }
+    }
+}
+proc touched_nets {} {
+    global block pins_before edited
+    set cells [dict create]
+    foreach inst $edited {
+        dict set cells $inst 1
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            lappend nets $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[dict exists $cells [$iterm getInst]]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Hold
+# The edits leave the estimator holding a list of changed nets, on which repair stops (EST-0104). A full
+# placement estimate clears it. The extracted values are then read again for every net, and the touched
+# nets get their estimate back, so that hold is judged with the moved clock pins and the new wires. Repair
+# estimates its own buffers' nets.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_route.spef
+}
+est::set_parasitics_src placement
+estimate [touched_nets]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1
+repair_hold $eco_hold_margin
+
+# Legalization of the new, resized and moved cells
+foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]] && $inst ni $edited} {
+        lappend edited $inst
+    }
+}
+legalize $edited
+puts "route_eco: [llength $edited] cells new, resized or moved"
+
+# Reroute
+# Every net whose pin list changed, or that touches an edited cell, loses its wires and is routed again
+# from new guides around the others.
+set rerouted [touched_nets]
+foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route_eco: [llength $rerouted] nets rerouted"
+global_route -end_incremental
+set report $build_dir/reports/7_route_eco_drc.rpt
+detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1
+set markers [route_markers $report]
+if {$markers > 0} {
+    error "route_eco: the reroute left $markers markers in $report"
+}
+save_stage 7_route_eco
+
+# Parasitics of the rerouted database
+read_extracted 7_route_eco
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1
 
 # Registers keep the primary flavor, and clock gates too but for those below.
 set swapped {}
@@ -38,23 +399,13 @@ proc to_slvt {inst} {
     return 1
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 # Clock pins
-# Routed leaf nets in the center column came out longer than the tree's estimate, and some clock pins
-# passed the 60 ps limit at the typical corner, which reads about a fifth below the slow corner.
+# A clock pin still over the limit after the reroute gets an SLVT leaf driver.
 set count 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    if {![is_register $inst]} continue
     set iterm [$inst findITerm CLK]
-    if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= $eco_clock_slew} continue
+    if {[pin_slew $iterm] <= $eco_clock_slew} continue
     set driver [driver_of [$iterm getNet]]
     if {$driver ne "NULL" && ![dict exists $swapped $driver]} {
         incr count [to_slvt $driver]
@@ -65,15 +416,7 @@ puts "route_eco: $count clock drivers swapped to SLVT"
 # Signal slew
 set count 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set worst 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$worst <= $eco_signal_slew} continue
+    if {[$net getSigType] ne "SIGNAL" || [worst_load_slew $net] <= $eco_signal_slew} continue
     set driver [driver_of $net]
     if {$driver ne "NULL" && ![dict exists $swapped $driver]} {
         incr count [to_slvt $driver]

@@ -15,9 +15,10 @@ levels, gldpc_tile (eight instances) and gldpc_top.
 its sign-off gives SIGNOFF OPEN with 23 checks passed, among them setup and
 hold at every corner and mode, routing, DRC, LVS, IR drop, power, gate-level
 simulation and equivalence; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 19 clock
-pins and 82 signal pins over their slew limits, and its mutant score (run
-records "Tile, routing ECO" and "Tile, rerouting ECO for the slow pins").
+[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 2 clock
+pins and 9 signal pins over their slew limits after a slew ECO that
+reroutes only its edited nets, and its mutant score (run record "Tile, slew
+ECO with a partial reroute").
 The top has a designed clock tree and reaches global route with no overflow,
 setup met and hold met (+1.9 ps) after repair on the guides, now that the
 clock trunk's inner nodes stay off the end zones' SRAM columns (record "Top,
@@ -28,8 +29,8 @@ the commit below; it has no GDS, views or layout sign-off run yet.
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's latest figures
-come from the scripts of commit ce8ff8c (rebuilt byte-identical at 7c7d687),
-and the top's from those of commit a36d909.
+come from the scripts of the commit that records the slew ECO (the commit
+below), and the top's from those of commit a36d909.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -38,20 +39,20 @@ and the top's from those of commit a36d909.
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route | Top, first synthesis; Top, trunk nodes kept off the SRAM columns |
 | Engine cells, placed | about 225,000 | 308,451 (+37%), open | top 42,715 + 8 x tile 33,217 |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps | Tile, second pass to global route; Top, SRAM stacks centered on the spine |
-| Setup after routing, sign-off at SS | met | tile +7.4 ps after the routing ECO (-42.7 ps on the route before it); top 0.0 ps on its global route's guides after repair, not yet routed | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
-| Hold, sign-off at FF, 8 ps | met | tile +2.0 ps at FF, +8.7 TT, +16.9 SS; top +1.9 ps on its global route's guides after repair (-81.4 ps before) | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
-| Port registers from their mean clock arrival | within 47.1 ps | tile 30.9 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, routing ECO; Top, clock trunk against the global route |
-| Clock pin slew at TT | at most 60 ps | tile 74.5 ps on 19 of 4,642 pins after the ECO | Tile, routing ECO |
-| Signal slew | at most 320 ps | tile 82 pins over at SS after the ECO (worst 377 ps) | Tile, routing ECO |
-| SLVT share | at most 25% a level | tile 1.7% after the ECO; top 0.4% after global route | Tile, routing ECO; Top, trunk nodes kept off the SRAM columns |
+| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top 0.0 ps on its global route's guides after repair, not yet routed | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
+| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top +1.9 ps on its global route's guides after repair (-81.4 ps before) | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
+| Port registers from their mean clock arrival | within 47.1 ps | tile 27.5 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, slew ECO with a partial reroute; Top, clock trunk against the global route |
+| Clock pin slew at TT | at most 60 ps | tile 67.3 ps on 2 of 4,642 pins after the slew ECO (74.5 ps on 19 before) | Tile, slew ECO with a partial reroute |
+| Signal slew | at most 320 ps | tile 9 pins over at SS, none at TT or FF, after the slew ECO (worst 380.9 ps; 82 pins before) | Tile, slew ECO with a partial reroute |
+| SLVT share | at most 25% a level | tile 1.4% after the slew ECO; top 0.4% after global route | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
-| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top routing | Tile, detailed route to zero markers; Tile, routing ECO |
-| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, routing ECO |
-| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top not measured | Tile, routing ECO |
+| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top routing | Tile, detailed route to zero markers; Tile, slew ECO with a partial reroute |
+| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, slew ECO with a partial reroute |
+| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top not measured | Tile, slew ECO with a partial reroute |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains, passes on its clock-tree netlist | Tile, routing ECO; Top, clock tree from an own trunk along the spine |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
@@ -71,12 +72,11 @@ passed on a fresh clone of commit 7405601 with HOME empty (`ci: 11 passed,
 
 Open:
 
-* the tile's last violations: 19 clock pins and 82 signal pins over their
-  slew limits. They need buffers or second drivers, and so a reroute of the
-  touched nets. An incremental reroute now works (0 router markers), but in
-  its trials the slew repair chose weak buffers for nets that it could not
-  estimate and the split clock leaves moved hold, so setup and hold came out
-  worse than without it (record "Tile, rerouting ECO for the slow pins");
+* the tile's last violations: 2 clock pins (67.3 ps at TT) and 9 signal
+  pins (380.9 ps at SS) over their slew limits. The first need a leaf driver
+  of their own and the second a stronger driver for the net that a moved
+  buffer left behind, each in another reroute of the edited nets (record
+  "Tile, slew ECO with a partial reroute");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:');
