@@ -225,3 +225,12 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 94,368 with macros, 51%
      - 51,390
+   * - `Top, detailed route to zero markers <gldpc_top_route2.rst>`_
+     - detailed route, fill, final, GDS
+     - -44.3 (extracted)
+     - -343.2
+     - -25.3 (extracted)
+     - 0
+     - 0 router markers
+     - 94,368 with macros, 51%
+     - 51,390

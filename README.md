@@ -19,18 +19,21 @@ simulation and equivalence; its figures are recorded in
 pins and 9 signal pins over their slew limits after a slew ECO that
 reroutes only its edited nets, and its mutant score (run record "Tile, slew
 ECO with a partial reroute").
-The top has a designed clock tree and reaches global route with no overflow,
-setup met and hold met (+1.9 ps) after repair on the guides, now that the
-clock trunk's inner nodes stay off the end zones' SRAM columns (record "Top,
-trunk nodes kept off the SRAM columns"). Its detailed route was running at
-the commit below; it has no GDS, views or layout sign-off run yet.
+The top is routed with no router marker and streamed out to GDS (record
+"Top, detailed route to zero markers"). Its clock trunk's inner nodes now
+stay off the end zones' SRAM columns, so global route met setup and hold
+after repair (record "Top, trunk nodes kept off the SRAM columns"). On the
+extracted routes it misses setup by 44.3 ps and hold by 25.3 ps, which await
+a routing ECO. Its function checks pass in sign-off (lock, design, bench,
+coverage, mutants); its layout and timing sign-off was running at the commit
+below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's latest figures
-come from the scripts of the commit that records the slew ECO (the commit
-below), and the top's from those of commit a36d909.
+come from the scripts of commit 3c2c735, and the top's from those of commit
+a36d909.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,8 +42,8 @@ below), and the top's from those of commit a36d909.
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route | Top, first synthesis; Top, trunk nodes kept off the SRAM columns |
 | Engine cells, placed | about 225,000 | 308,451 (+37%), open | top 42,715 + 8 x tile 33,217 |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps | Tile, second pass to global route; Top, SRAM stacks centered on the spine |
-| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top 0.0 ps on its global route's guides after repair, not yet routed | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
-| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top +1.9 ps on its global route's guides after repair (-81.4 ps before) | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
+| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top -44.3 ps on its extracted routes (flow's final report), no ECO yet | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
+| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top -25.3 ps on its extracted routes at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
 | Port registers from their mean clock arrival | within 47.1 ps | tile 27.5 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, slew ECO with a partial reroute; Top, clock trunk against the global route |
 | Clock pin slew at TT | at most 60 ps | tile 67.3 ps on 2 of 4,642 pins after the slew ECO (74.5 ps on 19 before) | Tile, slew ECO with a partial reroute |
 | Signal slew | at most 320 ps | tile 9 pins over at SS, none at TT or FF, after the slew ECO (worst 380.9 ps; 82 pins before) | Tile, slew ECO with a partial reroute |
@@ -50,11 +53,11 @@ below), and the top's from those of commit a36d909.
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
-| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top routing | Tile, detailed route to zero markers; Tile, slew ECO with a partial reroute |
+| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, slew ECO with a partial reroute |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top not measured | Tile, slew ECO with a partial reroute |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains, passes on its clock-tree netlist | Tile, routing ECO; Top, clock tree from an own trunk along the spine |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | Tile, mutants after the result-register change |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
 
 ## What is closed and what is open
@@ -80,8 +83,9 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:');
-* the top's detailed route, GDS, views and layout sign-off run, its power
-  and IR check from the bumps, and flat timing across both levels. The
+* the top's routing ECO for its setup and hold misses on the extracted
+  routes, its layout sign-off run, power and IR check from the bumps, and
+  flat timing across both levels. The
   end zones' leaf trees still cross the SRAM columns and come 63 to 75 ps
   later on the guides than the tree estimates, which hold repair at global
   route covers with about 1,200 buffers;
