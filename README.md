@@ -25,15 +25,15 @@ stay off the end zones' SRAM columns, so global route met setup and hold
 after repair (record "Top, trunk nodes kept off the SRAM columns"). On the
 extracted routes it misses setup by 44.3 ps and hold by 25.3 ps, which await
 a routing ECO. Its function checks pass in sign-off (lock, design, bench,
-coverage, mutants); its layout and timing sign-off was running at the commit
-below.
+coverage, mutants); its layout and timing sign-off was running at commit
+687bc9d.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's latest figures
 come from the scripts of commit 3c2c735, and the top's from those of commit
-a36d909.
+687bc9d (commit a36d909 up to global route).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
