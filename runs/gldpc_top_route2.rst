@@ -107,3 +107,8 @@ Neither was run.
 
 The stream-out merged the tile's GDS, left the SRAM cell empty as allowed,
 and reported no orphan cell.
+
+The routed top (``9_final``, north up; the M8 and M9 mesh covers most of
+it, the tiles' M7 straps show as the grey blocks):
+
+.. image:: gldpc_top_final.png
