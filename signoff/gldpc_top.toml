@@ -39,3 +39,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL passes the tiles' chains and ties the rest low"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[15]", "hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]",
+         "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]",
+         "hrdata[29]", "hrdata[30]", "hrdata[31]", "hreadyout", "hresp"]
+reason = "register bits above CORRECTED's [14:0] read 0, and the slave has no wait states and no error response (interface, sections Registers and Bus behaviour)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]", "htrans[0]"]
+reason = "only haddr[11:2] and htrans[1] are decoded, and hsize is not, since every transfer acts on the whole word (interface, section Bus behaviour)"
