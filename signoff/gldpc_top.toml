@@ -51,3 +51,38 @@ reason = "register bits above CORRECTED's [14:0] read 0, and the slave has no wa
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]", "htrans[0]"]
 reason = "only haddr[11:2] and htrans[1] are decoded, and hsize is not, since every transfer acts on the whole word (interface, section Bus behaviour)"
+
+# Crossings between clk and hclk
+# Both directions are four-phase request and acknowledge handshakes whose levels each enter a two-stage
+# synchronizer. A crossing's synchronizers are cleared while either side is in reset, so those on hclk are
+# also gated by the synchronized engine reset, and those on clk by the synchronized fabric reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.engine_reset_hold", "u_crossings.u_config_receiver.acknowledge", "u_regs.u_config_sender.request",
+        "u_regs.u_count_receiver.acknowledge", "u_crossings.u_count_sender.request"]
+gated_by = ["u_regs.u_engine_reset_sync.stage2", "u_crossings.u_fabric_reset_sync.stage2", "u_crossings.reset"]
+reason = "handshake levels and the stretched engine reset, each into a two-stage synchronizer (integration notes, section Clocks and resets at the boundary)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through the engine's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_crossings.u_fabric_reset_sync.stage1"]
+reason = "the fabric reset is seen in clk through a two-stage synchronizer, which holds the clk side of the crossings cleared"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossings.u_count_sender.held"]
+to = ["u_regs.corrected"]
+reason = "the corrected-bit count is held stable from request until acknowledge, and CORRECTED loads it once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_sender.held"]
+to = ["u_crossings.config_iterations", "u_crossings.config_magnitude"]
+reason = "the configuration is held stable from request until acknowledge, and the clk side loads it once the synchronized request is seen"
