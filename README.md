@@ -40,10 +40,11 @@ come from the scripts of commit 3c2c735, and the top's from those of commit
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
 | Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 35,568 routed (TEST_PATTERNS = 16) | Tile, second pass to global route |
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route | Top, first synthesis; Top, trunk nodes kept off the SRAM columns |
-| Engine cells, placed | about 225,000 | 308,451 (+37%), open | top 42,715 + 8 x tile 33,217 |
+| Engine cells | about 225,000 | 308,451 placed (+37%), 336,048 routed (+49%), open | check_targets on the routed levels: top 51,416 + 8 x tile 35,579 |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps | Tile, second pass to global route; Top, SRAM stacks centered on the spine |
-| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top -44.3 ps on its extracted routes (flow's final report), no ECO yet | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
-| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top -25.3 ps on its extracted routes at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
+| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top -44.3 ps at SS in sign-off's timing (TT +165.6 ps), no ECO yet | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
+| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top -8.6 ps SS and -8.9 ps TT in sign-off's timing, -25.3 ps FF in the flow's and flat timing, at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
+| Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
 | Port registers from their mean clock arrival | within 47.1 ps | tile 27.5 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, slew ECO with a partial reroute; Top, clock trunk against the global route |
 | Clock pin slew at TT | at most 60 ps | tile 67.3 ps on 2 of 4,642 pins after the slew ECO (74.5 ps on 19 before) | Tile, slew ECO with a partial reroute |
 | Signal slew | at most 320 ps | tile 9 pins over at SS, none at TT or FF, after the slew ECO (worst 380.9 ps; 82 pins before) | Tile, slew ECO with a partial reroute |
@@ -56,7 +57,7 @@ come from the scripts of commit 3c2c735, and the top's from those of commit
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, slew ECO with a partial reroute |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top not measured | Tile, slew ECO with a partial reroute |
-| Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains, passes on its clock-tree netlist | Tile, routing ECO; Top, clock tree from an own trunk along the spine |
+| Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of both levels | Tile, routing ECO; Top, first sign-off runs on the routed top |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
 
