@@ -99,6 +99,7 @@ Read from the run's own reports while it was still going
                    then u_station6/u_channel_rotator inputs at 0.394 ns
    PASS  power     4 of 4 items passed (each tile counted with the 13.83 mW of its own run)
 
-The slew misses are new at this level: rst_n reaches the reset synchronizer's
-gate without a buffer, the scan_mode port buffer drives the whole die, and
-one station's rotator select nets are long.
+The two worst slews are on one net: the scan_mode port buffer drives loads
+across the die, 0.441 ns at its own output and 1.184 ns at the reset
+synchronizer's bypass gate (``u_reset_sync/_6_``). The next ones are the
+inputs of one station's rotator.
