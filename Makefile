@@ -223,8 +223,10 @@ $(BUILD)/gldpc_top/9_final.gds: $(BUILD)/gldpc_tile/9_final.gds
 $(BUILD)/gldpc_top/1_synth.hash: $(TILE_VIEWS)/READY $(TILE_VIEWS)/gldpc_tile.lef \
     $(foreach corner,slow typical fast,$(TILE_VIEWS)/gldpc_tile_$(corner).lib)
 
-# The tile is a black box to synthesis, whose netlist stays the same when only the tile's timing changes.
-# Placement and every stage after it time the tile, so its views enter their stamps from placement on.
+# The tile is a black box to synthesis, whose netlist stays the same when only the tile's views change.
+# The floorplan stores the tile's abstract in the database, so the LEF enters the stamps from there on,
+# and placement and every stage after it time the tile, so the Liberty views enter from placement on.
+$(BUILD)/gldpc_top/2_floorplan.hash: $(TILE_VIEWS)/gldpc_tile.lef
 $(BUILD)/gldpc_top/4_place.hash: $(foreach corner,slow typical fast,$(TILE_VIEWS)/gldpc_tile_$(corner).lib)
 
 # Checks

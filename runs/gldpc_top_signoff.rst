@@ -103,3 +103,25 @@ The two worst slews are on one net: the scan_mode port buffer drives loads
 across the die, 0.441 ns at its own output and 1.184 ns at the reset
 synchronizer's bypass gate (``u_reset_sync/_6_``). The next ones are the
 inputs of one station's rotator.
+
+Tile abstract in the top's database
+-----------------------------------
+
+The layout run's macros check failed on the tile's LEF:
+
+::
+
+   FAIL  macros       10 of 11 items passed, 4325 s
+         fail lef/gldpc_tile: 10 differences from the LEF that the layout was made with: the obstructions
+         on LVTN, the obstructions on LVTP, the obstructions on SLVTN, the obstructions on SLVTP, the
+         obstructions on M1 and 5 more
+
+The top's floorplan database holds the tile master with its obstructions at
+x = 1.080 to 135.864 um and y = 0 to 53.753 um, while the final LEF has
+1.039 to 135.887 um and 0 to 54.797 um. The floorplan was read from an earlier
+set of the tile's views. When the snapshot took the final views, only the
+top's synthesis stamp saw the new LEF. Synthesis gave the same netlist, so the
+floorplan and every later stage kept the old abstract, and the top was routed
+against obstructions up to 1.04 um short of the tile's north edge. The
+Makefile now stamps the top's floorplan with the tile's LEF. The top must be
+built again from its floorplan.
