@@ -84,9 +84,13 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:');
-* the top's routing ECO for its setup and hold misses on the extracted
-  routes, its layout sign-off run, power and IR check from the bumps, and
-  flat timing across both levels. The
+* the top's rebuild from its floorplan, whose database holds an older
+  abstract of the tile than the final LEF (sign-off's macros check), then a
+  routing ECO for its setup, hold and slew misses (setup -44.3 ps, hold
+  -8.6 ps at SS, 134 slew pins), the rest of its layout sign-off in one whole
+  run, the 77 registers that the RTL comparison does not prove, and flat
+  timing, which shows the same misses (record "Top, first sign-off runs on
+  the routed top"). The
   end zones' leaf trees still cross the SRAM columns and come 63 to 75 ps
   later on the guides than the tree estimates, which hold repair at global
   route covers with about 1,200 buffers;
