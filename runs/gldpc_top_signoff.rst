@@ -88,7 +88,7 @@ a make with the snapshot set the stamps back.
 Timing and power in the layout run
 ----------------------------------
 
-Read from the run's own reports while it was still going
+First read from the run's own reports while it was still going
 (``timing/func/SS`` and ``TT``):
 
 ::
@@ -125,3 +125,19 @@ floorplan and every later stage kept the old abstract, and the top was routed
 against obstructions up to 1.04 um short of the tile's north edge. The
 Makefile now stamps the top's floorplan with the tile's LEF. The top must be
 built again from its floorplan.
+
+Timing as the run reported it
+-----------------------------
+
+::
+
+   FAIL  slack        35 of 45 items passed, 5417 s
+     setup/func/SS: -0.044329 ns, u_east/u_lane2/channel_rows[150] to u_station4/in_channel[86]; 20 of 24164 endpoints miss
+     hold/func/SS:  -0.008552 ns; 4 endpoints     hold/func/TT: -0.008939 ns; 3 endpoints
+     hold/func/FF:  -0.025345 ns, u_west/u_lane0/extrinsic_wdata[62] to u_west/u_exta_sram0/u_macro/wd_in[62]; 40 endpoints
+     removal/shift/SS: -0.090665 ns, rst_n to u_reset_sync/stage2$_DFF_PN0_/RESETN
+   FAIL  electrical   7 of 13 items passed     slew 133 pins over at SS, 70 at TT, 120 at FF
+   PASS  parasitics, corners, grid, power, placement, size, gatesim
+
+Routing, DRC, LVS, IR drop, clocks, SDC, constraints, exceptions, levels and
+the record had not reported when this record was written.
