@@ -139,5 +139,13 @@ Timing as the run reported it
    FAIL  electrical   7 of 13 items passed     slew 133 pins over at SS, 70 at TT, 120 at FF
    PASS  parasitics, corners, grid, power, placement, size, gatesim
 
-Routing, DRC, LVS, IR drop, clocks, SDC, constraints, exceptions, levels and
-the record had not reported when this record was written.
+The IR check then passed, static from the 340 bump points of each rail:
+
+::
+
+   PASS  ir           2 of 2 items passed, 6252 s
+   VDD  Worstcase IR drop: 1.36e-02 V   Percentage drop  : 1.94 %
+   VSS  Worstcase IR drop: 1.21e-02 V   Percentage drop  : 1.73 %
+
+Routing, DRC, LVS, clocks, SDC, constraints, exceptions, levels and the record
+had not reported when this record was written.

@@ -56,7 +56,7 @@ come from the scripts of commit 3c2c735, and the top's from those of commit
 | Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, slew ECO with a partial reroute |
-| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top not measured | Tile, slew ECO with a partial reroute |
+| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of both levels | Tile, routing ECO; Top, first sign-off runs on the routed top |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
