@@ -147,5 +147,12 @@ The IR check then passed, static from the 340 bump points of each rail:
    VDD  Worstcase IR drop: 1.36e-02 V   Percentage drop  : 1.94 %
    VSS  Worstcase IR drop: 1.21e-02 V   Percentage drop  : 1.73 %
 
-Routing, DRC, LVS, clocks, SDC, constraints, exceptions, levels and the record
-had not reported when this record was written.
+LVS then found the stale abstract's effect in the merged GDS:
+
+::
+
+   FAIL  lvs          6 of 7 items passed, 7057 s
+         fail shorts: 1 shorts: net27859 to net44156 to the inside of u_tile7
+
+Routing, DRC, clocks, SDC, constraints, exceptions, levels and the record had
+not reported when this record was written.
