@@ -31,10 +31,9 @@ gldpc_top_dont_use := $(gldpc_tile_dont_use)
 gldpc_tile_place_scripts := $(addprefix flow/gldpc_tile/,preplace.tcl bit_slices.tcl enum_spread.tcl scan.tcl)
 gldpc_top_place_scripts := $(addprefix flow/gldpc_top/,preplace.tcl scan.tcl)
 
-# The routed database that filling starts from. The tile's routing ECO stage reroutes the nets at the
-# detailed router's last markers.
+# The routed database that filling starts from, after the routing ECO stage
 gldpc_tile_routed := 7_route_eco
-gldpc_top_routed := 7_route
+gldpc_top_routed := 7_route_eco
 
 # Each level's views come from its routed, final database.
 gldpc_tile_view_source := 9_final
@@ -209,9 +208,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_flow,$(level))))
 # Stages and checks that only one level has
 include $(wildcard flow/*/rules.mk)
 
-# The final stage, and the tile's routing ECO, extract their routes in a session of their own.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/9_final.hash: flow/scripts/extract.tcl flow/scripts/read_extracted.tcl))
-$(BUILD)/gldpc_tile/7_route_eco.hash: flow/scripts/extract.tcl flow/scripts/read_extracted.tcl
+# The routing ECO and the final stage extract their routes in a session of their own.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/7_route_eco.hash $(BUILD)/$(level)/9_final.hash: \
+    flow/scripts/extract.tcl flow/scripts/read_extracted.tcl))
 
 # The top reads the tile's views in synthesis and in every stage.
 # TILE_VIEWS can name a copy of a complete set, which has no rule behind it, so that the top's stages run
@@ -227,6 +226,7 @@ $(BUILD)/gldpc_top/1_synth.hash: $(TILE_VIEWS)/READY $(TILE_VIEWS)/gldpc_tile.le
 # The floorplan stores the tile's abstract in the database, so the LEF enters the stamps from there on,
 # and placement and every stage after it time the tile, so the Liberty views enter from placement on.
 $(BUILD)/gldpc_top/2_floorplan.hash: $(TILE_VIEWS)/gldpc_tile.lef
+$(BUILD)/gldpc_top/7_route_eco.hash: $(TILE_VIEWS)/gldpc_tile.lef
 $(BUILD)/gldpc_top/4_place.hash: $(foreach corner,slow typical fast,$(TILE_VIEWS)/gldpc_tile_$(corner).lib)
 
 # Checks

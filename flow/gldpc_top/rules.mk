@@ -7,6 +7,11 @@ tile_view_files := gldpc_tile.lef $(foreach corner,slow typical fast,gldpc_tile_
 # The clock tree stage reads the tree's leveling procedures from a file of their own.
 $(top_build)/5_cts.hash: flow/gldpc_top/clock_leveling.tcl
 
+# The routing ECO first prepares the routed top in a session of its own. Both it and the final stage
+# rename the tree's delay buffers.
+$(top_build)/7_route_eco.hash: flow/gldpc_top/route_eco_prepare.tcl flow/gldpc_top/names.tcl
+$(top_build)/9_final.hash: flow/gldpc_top/names.tcl
+
 # Tile views
 # The top works from a copy of a complete set of the tile's views, taken once the tile's flow has written
 # READY, so that a rebuild of the tile never changes the top's inputs during a run. The top's stages read it

@@ -135,3 +135,16 @@ set grt_hold_repair 1
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The detailed router stops after this many iterations at most.
 set route_iterations 20
+
+# Routing ECO
+# The tile's margins, on the extracted routes, but for hold, which is repaired to 8 ps for the SRAMs' write
+# data that missed by 25.3 ps at FF on the first extraction. Some nets spread further than one driver can
+# reach, such as the scan_mode input's (1.18 ns at the reset synchronizer, 440 um from its port), so the
+# ECO also buffers.
+set eco_hold_margin 8
+set eco_setup_margin 25
+set eco_clock_slew 65
+set eco_signal_slew 300
+set eco_repair_design 1
+set eco_slew_margin 10
+set eco_route_iterations 20

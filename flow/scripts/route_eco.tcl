@@ -6,7 +6,17 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/read_extracted.tcl
-open_stage 7_route propagated
+
+# A level can prepare the routed database in a session of its own, which writes 7_route_prepared.odb and
+# its guides, and the ECO then starts from those.
+set eco_start 7_route
+set eco_guides $build_dir/6_grt.guide
+if {[file exists flow/$level/route_eco_prepare.tcl]} {
+    exec openroad -no_splash -exit -threads [thread_count] flow/$level/route_eco_prepare.tcl >@ stdout 2>@ stderr
+    set eco_start 7_route_prepared
+    set eco_guides $build_dir/7_route_prepared.guide
+}
+open_stage $eco_start propagated
 set block [ord::get_db_block]
 
 # The detailed route must be clean.
@@ -26,7 +36,7 @@ if {$markers > 0} {
 # The estimator is set up first, so that it can later estimate the edited nets while every other net
 # keeps its extracted values.
 estimate_parasitics -placement
-read_extracted 7_route
+read_extracted $eco_start
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -190,9 +200,13 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
-read_guides $build_dir/6_grt.guide
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+read_guides $eco_guides
+if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+} else {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 }
 global_route -start_incremental
 
@@ -257,9 +271,9 @@ puts "route_eco: $count registers moved to a nearer clock leaf"
 
 # Signal slew
 # Some placement buffers stand beside their driver, 40 to 90 um from their loads, and the routed wire's
-# resistance gives the far loads the slew. Such a buffer moves to the middle of its loads. A driver whose
-# own output is slow takes a stronger size instead. Each round is legalized and estimated before the
-# next one looks again.
+# resistance gives the far loads the slew. Such a buffer moves to the middle of its loads, unless it is an
+# input port's buffer, which stays at its port. A driver whose own output is slow takes a stronger size
+# instead. Each round is legalized and estimated before the next one looks again.
 set moved {}
 for {set round 1} {$round <= 3} {incr round} {
     set edited {}
@@ -270,7 +284,12 @@ for {set round 1} {$round <= 3} {incr round} {
         set driver [driver_of $net]
         if {$driver eq "NULL" || $driver in $edited} continue
         set master [[$driver getMaster] getName]
-        if {[regexp {^BUF} $master] && [pin_slew [output_of $driver]] < $worst / 2 && $driver ni $moved} {
+        set port_buffer 0
+        if {[regexp {^BUF} $master]} {
+            set port_buffer [expr {[llength [[[$driver findITerm A] getNet] getBTerms]] > 0}]
+        }
+        if {[regexp {^BUF} $master] && [pin_slew [output_of $driver]] < $worst / 2 && $driver ni $moved
+            && !$port_buffer} {
             set sum_x 0
             set sum_y 0
             set loads 0
@@ -331,21 +350,35 @@ proc touched_nets {} {
     return $nets
 }
 
-# Hold
+# Parasitics for repair
 # The edits leave the estimator holding a list of changed nets, on which repair stops (EST-0104). A full
 # placement estimate clears it. The extracted values are then read again for every net, and the touched
-# nets get their estimate back, so that hold is judged with the moved clock pins and the new wires. Repair
-# estimates its own buffers' nets.
+# nets get their estimate back, so that slew and hold are judged with the moved clock pins and the new
+# wires. Repair estimates its own buffers' nets.
 estimate_parasitics -placement
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_route.spef
+    read_spef -corner $corner $build_dir/$eco_start.spef
 }
 est::set_parasitics_src placement
 estimate [touched_nets]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -digits 1
+
+# Buffering
+# Where a level asks for it, nets whose loads lie too far apart for one driver get repair buffers.
+if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design -slew_margin $eco_slew_margin
+}
+
+# Hold
+if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_hold $eco_hold_margin
+if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+}
 
 # Legalization of the new, resized and moved cells
 foreach inst [$block getInsts] {
