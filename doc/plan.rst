@@ -478,11 +478,12 @@ placed cells (estimate). The locked cells figure of 34,000 is a ceiling at
 twice the first estimate and stays as it is. The first synthesis corrects the
 figure here.
 
-The first synthesis, mapped for area with the tile as a black box, gives
+The first synthesis, with the tile as a black box and ``ABC_AREA = 0``, gives
 32,842 cells: 8,755 flip-flops, 32 clock gates, 2,506 buffers and 8,169
 inverters. The estimate above missed the inverters. ASAP7's flip-flops, scan
 flip-flops included, have only an inverted output, so almost every register
-whose output leaves its module needs one. ABC's delay script gives 44,812
+whose output leaves its module needs one. ORFS's other ABC script
+(``ABC_AREA = 1``) gives 44,812
 cells for no gain in timing, because the top's logic is one level of selects
 between registers. Placement adds repair buffers on the long nets between end
 zones and stations, and the placed top has 42,743 cells. The corrected size
@@ -641,13 +642,15 @@ Scan
 ----
 
 The tile has 4 chains. With about 4,000 flip-flops (estimate) each chain is
-about 1,000 long. The top has 33 chains. Chain ``4n + c`` runs through chain
-``c`` of u_tile\ ``n`` and a share of the top's clk registers, about 270 of
-the 8,500 (estimate). Chain 32 holds the hclk registers. The longest chain is
-then about 1,270 flip-flops, 12.7 us per load at 100 MHz (estimate). No chain
-mixes clk and hclk registers. Scan ports are on the south edge at the top and
-on the pin edge of the tile. The reset synchronizer's two flip-flops have an
-asynchronous clear and stay out of the chains.
+about 1,000 long. The top has 33 chains. Chain ``4n + c`` starts with chain
+``c`` of u_tile\ ``n`` and then runs through a share of the top's clk
+registers, about 270 of the 8,500 (estimate). With the tile's chain first, its
+scan_in pin stays on the top's port as in the RTL, and stitching rewires only
+the top's own scan_out ports. Chain 32 holds the hclk registers. The longest
+chain is then about 1,270 flip-flops, 12.7 us per load at 100 MHz (estimate).
+No chain mixes clk and hclk registers. Scan ports are on the south edge at the
+top and on the pin edge of the tile. The reset synchronizer's two flip-flops
+have an asynchronous clear and stay out of the chains.
 
 
 Figures

@@ -13,17 +13,18 @@ and the 17 SRAMs and come from the netlist, with each module's cells
 multiplied by its instances.
 
 The top's logic is one level of selects between registers (bank and memory
-selects, transposers, rotators), so ABC's delay script (``ABC_AREA = 1``,
-taken over from the tile) buys no timing here. It builds each select from
-AOI22 and NAND2 with inverters, where the area script uses AO22. The top now
-maps for area (``ABC_AREA = 0``).
+selects, transposers, rotators), so ORFS's ``abc_area.script``
+(``ABC_AREA = 1``, taken over from the tile, ``map -B`` with buffering and
+sizing) buys no timing here. It builds each select from AOI22 and NAND2 with
+inverters, where ``abc_speed.script`` (``ABC_AREA = 0``, ``&nf`` mapping,
+named the speed script in ORFS's log) uses AO22. The top now uses the latter.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Delay script (ABC_AREA = 1)
-     - Area script (ABC_AREA = 0)
+     - abc_area.script (ABC_AREA = 1)
+     - abc_speed.script (ABC_AREA = 0)
    * - Own cells
      - 44,812
      - 32,842
@@ -46,7 +47,7 @@ maps for area (``ABC_AREA = 0``).
      - 32 s
      - 34 s
 
-Where the cells are (area script): each spine station 1,840 with its three
+Where the cells are (``ABC_AREA = 0``): each spine station 1,840 with its three
 rotators (14,720 for eight), the west end zone 6,928 and the east end zone
 7,476 (each with two lane slices of 3,203), the output buffer 2,090, the
 input packer 646, the sequencer 555, the register block and crossings 418.

@@ -285,7 +285,7 @@ foreach net [$block getNets] {
 result layers/wires [expr {![llength $high_wires]}] "signal nets above $max_routing_layer: [lrange $high_wires 0 5]"
 
 # Scan chains
-# 33 chains from the stitch record: chain 4n + c ends in chain c of u_tile<n> and holds clk flops only, and
+# 33 chains from the stitch record: chain 4n + c starts with chain c of u_tile<n> and holds clk flops only, and
 # chain 32 holds the hclk flops. Every scan flop of the database is in exactly one chain.
 set chain_file $build_dir/scan_chains.txt
 if {[info exists ::env(CHECK_CHAINS)]} {
@@ -328,7 +328,7 @@ if {![file exists $chain_file]} {
         result chains/$chain/clock [expr {[dict get $item clock] eq $clock}] "on [dict get $item clock], expected $clock"
         result chains/$chain/ports [expr {[dict get $item in] eq "scan_in\[$chain\]" && [dict get $item out] eq "scan_out\[$chain\]"}] \
             "from [dict get $item in] to [dict get $item out]"
-        result chains/$chain/tile [expr {[dict get $item block] eq $want_block}] "ends in '[dict get $item block]', expected '$want_block'"
+        result chains/$chain/tile [expr {[dict get $item block] eq $want_block}] "starts with '[dict get $item block]', expected '$want_block'"
         result chains/$chain/length [expr {[dict get $item flops] == [dict get $item count] && [dict get $item count] > 0}] \
             "[dict get $item flops] flops listed, [dict get $item count] counted"
     }

@@ -15,10 +15,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# Mapping for area
-# The top's logic is one level of selects between registers, so ABC's delay script gains no timing here and
-# costs about a third more cells (AOI22 and NAND2 trees where AO22 serves). The stock adder map is left out
-# as in the tile.
+# ABC script
+# The top's logic is one level of selects between registers. ORFS's abc_area.script (ABC_AREA = 1, map -B
+# with buffering and sizing) builds them from AOI22 and NAND2 trees and gave a third more cells for no
+# timing, so the top keeps ABC_AREA = 0, which ORFS's log calls the speed script (abc_speed.script, &nf
+# mapping). The stock adder map is left out as in the tile.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

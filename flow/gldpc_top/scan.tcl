@@ -5,6 +5,6 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # Chain clocks, one entry a chain
-# Chains 0 to 31 pass through the tiles, chain 4n + c through tile n's chain c, and take the top's clk
-# registers ahead of the tile. Chain 32 holds the hclk registers.
+# Chains 0 to 31 pass through the tiles. Chain 4n + c starts with tile n's chain c and then takes its share
+# of the top's clk registers. Chain 32 holds the hclk registers.
 set scan_chain_clocks [concat [lrepeat 32 clk] hclk]

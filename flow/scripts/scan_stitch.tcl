@@ -88,6 +88,21 @@ proc block_output {bterm} {
     }
 }
 
+# The port's end of a hardened block's scan output: the input of the buffer nearest the block, or the
+# port itself when no buffer lies between them
+proc port_side {bterm} {
+    set side $bterm
+    set net [$bterm getNet]
+    while 1 {
+        set inst [[net_driver $net] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return $side
+        }
+        set side [$inst findITerm A]
+        set net [$side getNet]
+    }
+}
+
 proc clock_source {net} {
     global clock_cache
     set start [$net getName]
@@ -323,8 +338,9 @@ dict for {name inst} $flops {
 }
 
 # Chain ends
-# A chain whose scan input already reaches a hardened block's scan input keeps the block's chain at
-# its end, so this level's flops go between the port and the block.
+# A chain whose scan input already reaches a hardened block's scan input keeps the block's chain at its
+# start, and this level's flops go between the block's scan output and the port. The block's pins then
+# stay on the nets that the RTL gives them, which the equivalence checks compare.
 set chains [llength $scan_chain_clocks]
 set chain_ends [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -334,24 +350,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         error "scan_stitch: no ports for chain $chain"
     }
     lassign [follow_buffers [$in_port getNet]] entry_net block_input
+    set block_output NULL
+    set entry [port_point $in_port]
+    set anchor [port_point $out_port]
     if {$block_input ne "NULL"} {
-        set exit [center [$block_input getBBox]]
-    } else {
-        set exit [port_point $out_port]
+        set block_output [block_output $out_port]
+        if {$block_output eq "NULL" || [$block_output getInst] ne [$block_input getInst]} {
+            error "scan_stitch: [$out_port getName] is not driven by [[$block_input getInst] getName]"
+        }
+        set entry_net [$block_output getNet]
+        set entry [center [$block_output getBBox]]
+        set anchor $entry
     }
     dict set chain_ends $chain [dict create in $in_port out $out_port entry_net $entry_net block_input $block_input \
-        entry [port_point $in_port] exit $exit clock [lindex $scan_chain_clocks $chain]]
+        block_output $block_output entry $entry exit [port_point $out_port] anchor $anchor \
+        clock [lindex $scan_chain_clocks $chain]]
 }
 
 # Shares of each clock's flops
 # The flops are cut by x into equal strips, one for each chain of that clock, in the order of the chains'
-# exits.
+# blocks, or of their exits where a chain has no block.
 set chain_elements [dict create]
 dict for {clock elements} $elements_by_clock {
     set members {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         if {[dict get $chain_ends $chain clock] eq $clock} {
-            lappend members [concat [dict get $chain_ends $chain exit] $chain]
+            lappend members [concat [dict get $chain_ends $chain anchor] $chain]
         }
     }
     if {![llength $members]} {
@@ -410,39 +434,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         error "scan_stitch: chain $chain has no flops"
     }
 
-    set net [dict get $ends entry_net]
-    if {$block_input ne "NULL"} {
-        $block_input disconnect
+    set block_output [dict get $ends block_output]
+    if {$block_output ne "NULL" && [llength $sequence]} {
+        set side [port_side [dict get $ends out]]
+        $side disconnect
     }
+    set net [dict get $ends entry_net]
     foreach inst $sequence {
         [$inst findITerm SI] connect $net
         set net [output_net $inst]
     }
-    if {$block_input ne "NULL"} {
-        $block_input connect $net
-    } else {
+    if {$block_output eq "NULL"} {
         drive_port [dict get $ends out] $net
+    } elseif {[llength $sequence]} {
+        $side connect $net
     }
 
     set count [llength $sequence]
     set line "chain $chain clock [dict get $ends clock] in [[dict get $ends in] getName] out [[dict get $ends out] getName]"
     append line " flops $count inversions $count"
     puts $chain_file $line
+    set block_name ""
+    if {$block_output ne "NULL"} {
+        set block_name "[[$block_input getInst] getName] [[$block_input getMTerm] getName] [[$block_output getMTerm] getName]"
+        puts $chain_file "block $block_name"
+    }
     foreach inst $sequence {
         puts $chain_file "flop [$inst getName]"
     }
-    set block_name ""
-    if {$block_input ne "NULL"} {
-        set block_end [block_output [dict get $ends out]]
-        if {$block_end eq "NULL" || [$block_end getInst] ne [$block_input getInst]} {
-            error "scan_stitch: [[dict get $ends out] getName] is not driven by [[$block_input getInst] getName]"
-        }
-        set block_name "[[$block_input getInst] getName] [[$block_input getMTerm] getName] [[$block_end getMTerm] getName]"
-        puts $chain_file "block $block_name"
-    }
     puts $chain_file "end"
     lappend report [format "scan_stitch: chain %2d on %-4s %5d flops, %7.1f um of links %s" $chain \
-        [dict get $ends clock] $count $wire [expr {$block_name eq "" ? "" : "then $block_name"}]]
+        [dict get $ends clock] $count $wire [expr {$block_name eq "" ? "" : "after $block_name"}]]
 }
 close $chain_file
 
