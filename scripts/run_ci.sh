@@ -31,6 +31,7 @@ signoff_step() {
 step model python3 model/test_model.py
 step tile_unit tests/tile/run.sh
 step reset_crossings sta -no_init -exit scripts/check_reset_crossings.tcl
+step reset_bypass_proof tests/formal/run.sh build/ci/reset_bypass
 
 # Function at both levels, beside the tile's flow
 # The mutant runs and placement share the machine, seven cores and eight.
@@ -65,7 +66,7 @@ wait $function_pid $flow_pid
 results=$(cat "$log_dir"/*.result)
 passed=$(grep -c '^PASS' <<<"$results")
 failed=$(grep -c '^FAIL' <<<"$results")
-expected=11
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps gave a result"
     failed=$((failed + expected - passed - failed))

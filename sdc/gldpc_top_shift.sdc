@@ -69,3 +69,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 # Hold has no meaning between asynchronous clocks, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Asynchronous clear of the reset synchronizer
+# scan_mode hands rst_n straight to the logic in this mode and the synchronizer's output is not selected, but
+# rst_n still clears the synchronizer's two flops, the only asynchronous clear pins that it reaches. Their
+# removal check has no meaning here: with scan_mode at 1 the synchronizer's output equals rst_n whatever
+# its flops hold (proved by tests/formal/run.sh), so no register can capture their state. The clear keeps
+# a bound of one shift period in place of the cut check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]

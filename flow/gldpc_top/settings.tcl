@@ -77,6 +77,12 @@ set place_density 0.50
 set preplace_script flow/gldpc_top/preplace.tcl
 set setup_margin 0
 set max_slvt_share 0.25
+# Electrical repair after placement. The routed top of the first pass left a station's rotator select net
+# (123 pins behind one BUFx10) at 0.39 to 0.42 ns of slew and the worst setup path with 252 ps at its launch
+# register, both under the 320 ps limit on the placement's estimate. The bound splits such nets early, and
+# the margin leaves room for the routes' detours. The flow alone bounds fanout; the SDC does not.
+set place_max_fanout 32
+set place_slew_margin 20
 
 # Clock tree
 # The trunk buffers stand at most the segment length (um) apart, and the tree along the spine splits the given

@@ -51,13 +51,30 @@ foreach inst $placed_first {
 estimate_parasitics -placement
 
 # Case analysis hides the scan enable from repair_design, which would leave its net to every scan flop
-# unbuffered. It is released for the electrical repair only.
+# unbuffered. It is released for the electrical repair only, with any other test control that the level's
+# scan settings name in scan_repair_ports (held at 0 in the functional mode too).
+set released {}
 if {$scan} {
-    unset_case_analysis [get_ports $scan_enable_port]
+    set released [list $scan_enable_port]
+    if {[info exists scan_repair_ports]} {
+        lappend released {*}$scan_repair_ports
+    }
 }
-repair_design
-if {$scan} {
-    set_case_analysis 0 [get_ports $scan_enable_port]
+foreach port $released {
+    unset_case_analysis [get_ports $port]
+}
+# A level may bound fanout and keep a slew margin here, for nets that the routes lengthen (settings
+# place_max_fanout and place_slew_margin). The fanout bound is the flow's alone, not the SDC's.
+set design_args {}
+if {[info exists place_max_fanout]} {
+    set_max_fanout $place_max_fanout [current_design]
+}
+if {[info exists place_slew_margin]} {
+    lappend design_args -slew_margin $place_slew_margin
+}
+repair_design {*}$design_args
+foreach port $released {
+    set_case_analysis 0 [get_ports $port]
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
