@@ -269,6 +269,69 @@ foreach net $leaf_nets {
 estimate $leaf_nets
 puts "route_eco: $count registers moved to a nearer clock leaf"
 
+# Far registers
+# Where a level gives a reach (eco_clock_reach, um), a register still over the limit whose leaf driver
+# stands farther away gets a leaf driver of its own: a copy of that driver beside it, fed from the same
+# branch net, so that it stays at the same depth of the tree. The leaf's other slow registers within reach
+# join it. The first routed tile left two clock pins so, 58 um from every leaf driver of their gate.
+if {[info exists eco_clock_reach]} {
+    set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
+    set clones {}
+    set handled [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_register $inst] || [dict exists $handled $inst]} continue
+        set iterm [$inst findITerm CLK]
+        if {[pin_slew $iterm] <= $eco_clock_slew} continue
+        set net [$iterm getNet]
+        set own [driver_of $net]
+        if {$own eq "NULL" || ![regexp {^BUF} [[$own getMaster] getName]]} continue
+        set where [center $iterm]
+        if {[distance $where [center [output_of $own]]] <= $reach} continue
+        set group {}
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal] || ![is_register [$other getInst]]} continue
+            if {[distance $where [center $other]] > $reach || [pin_slew $other] <= $eco_clock_slew} continue
+            lappend group $other
+        }
+        set index [llength $clones]
+        while {[$block findInst eco_leaf_$index] ne "NULL" || [$block findNet eco_leaf_net_$index] ne "NULL"} {
+            incr index
+        }
+        set clone [odb::dbInst_create $block [$own getMaster] eco_leaf_$index]
+        set input [[$own findITerm A] getNet]
+        [$clone findITerm A] connect $input
+        set output [odb::dbNet_create $block eco_leaf_net_$index]
+        $output setSigType CLOCK
+        [$clone findITerm Y] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach other $group {
+            $other disconnect
+            $other connect $output
+            dict set handled [$other getInst] 1
+            lassign [center $other] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set loads [llength $group]
+        $clone setLocation [expr {$sum_x / $loads - [[$clone getMaster] getWidth] / 2}] \
+            [expr {$sum_y / $loads - [[$clone getMaster] getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        lappend clones $clone
+        foreach changed [list $net $input $output] {
+            if {$changed ni $leaf_nets} {
+                lappend leaf_nets $changed
+            }
+        }
+        puts "route_eco: [$clone getName] ([[$clone getMaster] getName]) copies [$own getName] for $loads registers"
+    }
+    if {[llength $clones]} {
+        legalize $clones
+        estimate $leaf_nets
+    }
+    puts "route_eco: [llength $clones] leaf drivers added for far registers"
+}
+
 # Signal slew
 # Some placement buffers stand beside their driver, 40 to 90 um from their loads, and the routed wire's
 # resistance gives the far loads the slew. Such a buffer moves to the middle of its loads, unless it is an
