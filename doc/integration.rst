@@ -133,7 +133,10 @@ BUFx4_ASAP7_75t_L driver and a 5 fF load on each port.
      - as func
    * - rst_n
      - A maximum delay of 941 ps without clock latency, and no hold check
-     - as func
+     - Timed as a clk input (2 ns), since the bypass takes it to the logic.
+       Into the reset synchronizer's clear, a maximum delay of one period
+       without clock latency and no removal check: the bypass masks the
+       synchronizer in this mode (proof in tests/formal)
 
 Setup and hold are checked in both modes at the SS and FF corners, with 5%
 OCV on cells and nets. Each exception in the SDC has its reason written next to
