@@ -234,3 +234,21 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 router markers
      - 94,368 with macros, 51%
      - 51,390
+   * - `Top, first sign-off runs on the routed top <gldpc_top_signoff.rst>`_
+     - sign-off (three runs, no single verdict)
+     - -44.3 (sign-off, SS)
+     - \-
+     - -25.3 (FF)
+     - \-
+     - LVS 1 short
+     - \-
+     - 51,416
+   * - `Top, first routing ECO (stopped in detailed route) <gldpc_top_route_eco.rst>`_
+     - routing ECO, detailed route iteration 1 (machine stopped)
+     - -38.1 (estimates after the edits)
+     - \-
+     - \-
+     - \-
+     - 6,796 after iteration 0
+     - \-
+     - \-

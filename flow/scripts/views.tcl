@@ -31,13 +31,15 @@ if {[info exists ::env(CORNER)]} {
     write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $build_dir/views/${design}_$::env(CORNER).lib
 } else {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-    # The routes of a later stage reach beyond the cells and rails of an unrouted source, so its abstract
-    # obstructs each layer over the whole outline. The level above then leaves room for the routed view.
+    # The routes of a later stage reach beyond the cells and rails of an unrouted source: the routed tile's
+    # obstructions reach 54.797 um of its 54.810 um height, where its clock-tree view stopped at 53.753,
+    # while both stay within 1.04 to 135.89 um of its width. An unrouted source's abstract therefore
+    # obstructs each layer over the outline's full height, and the level above leaves room for the routed
+    # view without losing the strips beside each tile. In width each obstruction grows by two M6 pitches
+    # (0.128 um), over the routed view's 0.041 um.
     if {!$routed} {
         set die [[ord::get_db_block] getDieArea]
         set unit [[ord::get_db_block] getDbUnitsPerMicron]
-        set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($unit)}] \
-            [expr {[$die yMin] / double($unit)}] [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
         set channel [open $build_dir/views/$design.lef]
         set lines [split [read $channel] \n]
         close $channel
@@ -49,8 +51,10 @@ if {[info exists ::env(CORNER)]} {
                 set inside 1
             } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
                 set inside 0
-            } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
-                set line $indent$outline
+            } elseif {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $line -> indent x0 x1]} {
+                set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0 - 0.128, [$die xMin] / double($unit))}] \
+                    [expr {[$die yMin] / double($unit)}] [expr {min($x1 + 0.128, [$die xMax] / double($unit))}] \
+                    [expr {[$die yMax] / double($unit)}]]
                 incr widened
             }
             lappend out $line
@@ -61,6 +65,6 @@ if {[info exists ::env(CORNER)]} {
         set channel [open $build_dir/views/$design.lef w]
         puts -nonewline $channel [join $out \n]
         close $channel
-        puts "views: $widened obstructions widened to the outline, $outline"
+        puts "views: $widened obstructions widened to the outline's height"
     }
 }
