@@ -82,4 +82,4 @@ set eco_route_iterations 20
 # the first, and a leaf driver of their own the second, for registers farther than the reach (um).
 set eco_repair_design 1
 set eco_slew_margin 10
-set eco_clock_reach 30
+set eco_clock_reach 45

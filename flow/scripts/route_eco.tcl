@@ -270,27 +270,49 @@ estimate $leaf_nets
 puts "route_eco: $count registers moved to a nearer clock leaf"
 
 # Far registers
-# Where a level gives a reach (eco_clock_reach, um), a register still over the limit whose leaf driver
-# stands farther away gets a leaf driver of its own: a copy of that driver beside it, fed from the same
-# branch net, so that it stays at the same depth of the tree. The leaf's other slow registers within reach
-# join it. The first routed tile left two clock pins so, 58 um from every leaf driver of their gate.
+# Where a level gives a reach (eco_clock_reach, um), a register farther than that from every leaf driver of
+# its own clock gate gets a leaf driver of its own: a copy of its driver beside it, fed from the same
+# branch net, so that it stays at the same depth of the tree. Registers of that leaf within reach join it.
+# The distance decides, not the slew, because the estimate of such a leaf wire read under the limit where
+# the extracted one did not: the first slew ECO left two clock pins 58 um from every leaf driver of their
+# gate at 67.3 ps (TT, limit 60).
 if {[info exists eco_clock_reach]} {
     set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                dict lappend leaves [clock_root $driver] $driver
+                break
+            }
+        }
+    }
     set clones {}
     set handled [dict create]
     foreach inst [$block getInsts] {
         if {![is_register $inst] || [dict exists $handled $inst]} continue
         set iterm [$inst findITerm CLK]
-        if {[pin_slew $iterm] <= $eco_clock_slew} continue
         set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         set own [driver_of $net]
         if {$own eq "NULL" || ![regexp {^BUF} [[$own getMaster] getName]]} continue
         set where [center $iterm]
-        if {[distance $where [center [output_of $own]]] <= $reach} continue
+        set gap [distance $where [center [output_of $own]]]
+        if {$gap <= $reach} continue
+        set root [clock_root $own]
+        if {[dict exists $leaves $root]} {
+            foreach leaf [dict get $leaves $root] {
+                set gap [expr {min($gap, [distance $where [center [output_of $leaf]]])}]
+            }
+        }
+        if {$gap <= $reach} continue
         set group {}
         foreach other [$net getITerms] {
             if {![$other isInputSignal] || ![is_register [$other getInst]]} continue
-            if {[distance $where [center $other]] > $reach || [pin_slew $other] <= $eco_clock_slew} continue
+            if {[distance $where [center $other]] > $reach} continue
             lappend group $other
         }
         set index [llength $clones]
