@@ -154,5 +154,3 @@ set eco_signal_slew 300
 set eco_repair_design 1
 set eco_slew_margin 10
 set eco_route_iterations 20
-# Registers farther than this (um) from every leaf driver of their gate get a leaf driver of their own.
-set eco_clock_reach 45

@@ -275,7 +275,8 @@ puts "route_eco: $count registers moved to a nearer clock leaf"
 # branch net, so that it stays at the same depth of the tree. Registers of that leaf within reach join it.
 # The distance decides, not the slew, because the estimate of such a leaf wire read under the limit where
 # the extracted one did not: the first slew ECO left two clock pins 58 um from every leaf driver of their
-# gate at 67.3 ps (TT, limit 60).
+# gate at 67.3 ps (TT, limit 60). Neither level sets the reach: on the tile the copy hung on the gate's
+# root net, whose double-spacing rule left 73 router markers around it after eight iterations.
 if {[info exists eco_clock_reach]} {
     set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
     set leaves [dict create]
