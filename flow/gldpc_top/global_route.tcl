@@ -26,9 +26,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
+# Hold repair is capped in passes: on the rebuilt top it reached its final total by pass 550 and then
+# looped without progress on one SRAM read bit (u_out_buffer/slot1[255], -35.0 ps) for over 400 passes.
+# The scan enable is released as in the common repair_hold.
+source flow/$level/scan.tcl
 if {$grt_hold_repair} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
-    repair_hold $hold_margin
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_timing -hold -hold_margin $hold_margin -max_passes $grt_hold_passes -verbose
+    set_case_analysis 0 [get_ports $scan_enable_port]
     set_dont_use [get_lib_cells $hold_delay_cells]
 }
 global_route -start_incremental

@@ -135,6 +135,7 @@ set overflow_rounds 15
 # the global route"). The trunk's inner nodes now stay out of the end zones, and hold is repaired.
 set repair_iterations 150
 set grt_hold_repair 1
+set grt_hold_passes 600
 # Hold repair may use the platform's delay cells, which its *xp* restriction bars, in the stage that
 # repairs hold on the guides. These are the library's hold buffers; the largest, HB4xp67, takes 0.102 um2
 # against 0.073 um2 for BUFx2 (Liberty areas).
