@@ -1,0 +1,91 @@
+Top, rebuild to global route on provisional tile views
+======================================================
+
+The top was rebuilt from synthesis on an empty build folder, with the
+changes that the first routed top called for (commits 3deccf1 to c74d35e):
+placement buffers scan_mode and bounds fanout at 32 with a 20 ps slew
+margin, the scan stitch keeps each tile at the start of its chain, and the
+tile's abstract is read from the floorplan on. The tile was being rebuilt at
+the same time, so the top ran on provisional views written from the tile's
+clock-tree database (``make gldpc_tile-views gldpc_tile_view_source=5_cts``,
+then ``make gldpc_top-tile-snapshot``), at six threads:
+``make gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views
+NUM_CORES=6``. Such views give the tile's clock insertion from its estimated
+tree (220.3 ps at SS) and no routed parasitics, so the top's timing here is a
+first estimate, and the top must be built again on the routed tile's views.
+
+Provisional abstract
+--------------------
+
+An abstract written from the tile's clock-tree database covers only what
+that database holds: its obstructions ended at y = 53.753 um, where the
+routed tile's reach 54.797 um of its 54.810 um height. The first routed top
+was laid against such an abstract and shorted into a tile there (record "Top,
+first sign-off runs on the routed top"). Two versions of the provisional
+abstract were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obstructions
+     - Global route, first pass (15 extra rounds)
+   * - The whole outline, 0 to 136.944 by 0 to 54.810 um
+     - 67 overflow edges (M2 16, M3 24, M5 14, M6 7, M4 3, M7 3), all at the
+       corners of the tile rows beside the end zones (x = 135 to 136 and 711
+       to 716 um, y = 53 to 56 um), where the 1 um strips beside each tile
+       were taken away; setup -440.9 ps and hold -74.4 ps before repair. The
+       stage was stopped.
+   * - The outline's full height, and the cells' width plus two M6 pitches
+       (0.952 to 135.992 um; the routed tile's reach 1.039 to 135.887)
+     - 0 overflow; setup -279.0 ps, TNS -13,636 ps and hold -85.4 ps before
+       repair (the first routed top: -251.3 and -81.4)
+
+The second is in ``flow/scripts/views.tcl`` for any view from an unrouted
+database (commit 0e010cd).
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   [INFO RSZ-0035] Found 289 fanout violations.
+   [INFO RSZ-0038] Inserted 1670 buffers in 335 nets.
+   worst slack max 13.9                  (placement, SS)
+   cells: 44146, 6 SLVT (0.0%, limit 25%)
+   cts: slow clk registers 8710, arrivals 486.7 to 542.0 ps, mean 507.5, spread 55.4 ps
+   cts: slow port registers 212, farthest from the mean +21.4 ps
+   cts: 2855 cells added by hold repair
+   worst slack max 0.1                   (clock tree, after repair)
+   cells: 48597, 146 SLVT (0.3%, limit 25%)
+
+The fanout bound took 1,670 buffers in 335 nets; the first top had 42,715
+cells after placement. In the tree stage the tiles u_tile1 and u_tile5 came
+-51.9 and -51.4 ps from the register mean once their insertion is counted
+(the other six within 8 ps): the last round of hanging left those two pins
+47 ps before their goal and found no later net within reach. The SRAMs sit
+49.5 to 120.2 ps before the mean against a lead of 90 ps.
+
+Scan stitch and equivalence
+---------------------------
+
+With the new stitch the placed top passes the sign-off command's equivalence
+and RTL comparison (``signoff run`` on a copy of the configuration whose
+database is ``4_place.odb``, ``--only equiv,rtl``, out folder
+``build/signoff/top_place_s7``): equiv 6 of 6 and rtl 6 of 6, both "compared
+only with scan_en = 0, scan_mode = 0", the scan outputs not compared. The
+first routed top had failed both on the 32 tile scan inputs and left 77
+registers unproved.
+
+Global route and its repair
+---------------------------
+
+In the first run with the second abstract, hold repair on the guides (1,095
+endpoints) reached its final total of -245.8 ps by pass 550 and then looped
+without progress on one SRAM read bit, ``u_out_buffer/slot1[255]`` at
+-35.0 ps, for over 400 passes. OpenROAD's hold repair goes on while a pass inserts any
+buffer; why these passes changed neither the worst slack nor the total was
+not traced. The stage was stopped, and the repair is now capped at 600
+passes (commit c74d35e). The path at the clock tree's estimate (slow
+corner): the SRAM is clocked at 510.0 ps and the register at 631.8 ps, 121.8
+ps apart (the SRAM lead of 90 ps and the output buffer's gated branch), so
+the read data's hold margin rests on the SRAM's own clock-to-output.
