@@ -79,8 +79,9 @@ set eco_signal_slew 300
 set eco_route_iterations 20
 # The first slew ECO left 9 signal pins over the limit behind one NAND2x1, whose buffer had moved to its
 # loads. Repair buffering with a margin takes those. It also left 2 clock pins 58 um from every leaf driver
-# of their gate; a leaf driver of their own (eco_clock_reach 45) was tried and is not set: it hung on the
-# gate's root net, whose double-spacing rule then left 73 router markers around it after eight iterations
-# (record "Tile, rebuild from an empty build folder with far-register leaf drivers").
+# of their gate, and a reroute of their leaf without a driver of their own gave them 241 ps of slew at FF
+# and a 53.6 ps hold miss; registers farther than the reach (um) from every leaf driver of their gate get
+# one (record "Tile, rebuild from an empty build folder with far-register leaf drivers").
 set eco_repair_design 1
 set eco_slew_margin 10
+set eco_clock_reach 45

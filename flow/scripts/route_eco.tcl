@@ -275,8 +275,8 @@ puts "route_eco: $count registers moved to a nearer clock leaf"
 # branch net, so that it stays at the same depth of the tree. Registers of that leaf within reach join it.
 # The distance decides, not the slew, because the estimate of such a leaf wire read under the limit where
 # the extracted one did not: the first slew ECO left two clock pins 58 um from every leaf driver of their
-# gate at 67.3 ps (TT, limit 60). Neither level sets the reach: on the tile the copy hung on the gate's
-# root net, whose double-spacing rule left 73 router markers around it after eight iterations.
+# gate at 67.3 ps (TT, limit 60). The branch net that feeds the copy loses its double-spacing rule: with
+# it, the tile's reroute left 73 router markers at the copy's pins after eight iterations.
 if {[info exists eco_clock_reach]} {
     set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
     set leaves [dict create]
@@ -323,6 +323,11 @@ if {[info exists eco_clock_reach]} {
         set clone [odb::dbInst_create $block [$own getMaster] eco_leaf_$index]
         set input [[$own findITerm A] getNet]
         [$clone findITerm A] connect $input
+        # The branch net is rerouted to reach the copy, without the tree's double-spacing rule, which left
+        # router markers at the copy's pins.
+        if {[$input getNonDefaultRule] ne "NULL"} {
+            $input setNonDefaultRule NULL
+        }
         set output [odb::dbNet_create $block eco_leaf_net_$index]
         $output setSigType CLOCK
         [$clone findITerm Y] connect $output
