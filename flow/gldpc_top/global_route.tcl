@@ -26,9 +26,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $repair_iterations -verbose
-# Hold repair is capped in passes: on the rebuilt top it reached its final total by pass 550 and then
-# looped without progress on one SRAM read bit (u_out_buffer/slot1[255], -35.0 ps) for over 400 passes.
-# The scan enable is released as in the common repair_hold.
+# Hold repair is capped: on the rebuilt top it reached its final total by step 550 and then went on
+# without progress on one SRAM read bit (u_out_buffer/slot1[255], -35.0 ps) for over 400 steps. OpenROAD
+# counts a step for each endpoint that it tries and checks the cap (-max_passes) only between sweeps over
+# all failing endpoints, so the cap ends the repair at the end of the sweep in which it is passed. The scan
+# enable is released as in the common repair_hold.
 source flow/$level/scan.tcl
 if {$grt_hold_repair} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
