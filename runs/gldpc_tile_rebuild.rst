@@ -11,37 +11,58 @@ detailed route whose markers fell 20,929 / 7,044 / 7,209 / ... / 1 / 0, as
 in the record "Tile, detailed route to zero markers" (the stage took 1 h
 42 min beside the top's flow, against 1 h 29 min alone).
 
-Changes in the routing ECO
---------------------------
+Routing ECO, three tries
+------------------------
 
-Two changes aimed at the 11 pins that the last ECO left over their slew
-limits:
+The ECO stage aimed at the 11 pins that the last ECO left over their slew
+limits (2 clock pins 58 um from every leaf driver of their clock gate, 9
+signal pins behind one NAND2x1). Every try starts from the same routed
+database (before the edits: setup -42.7 ps, hold +3.4 ps, extracted), moves
+38 registers to nearer leaves of their own gate and moves or sizes 41 and
+then 1 drivers of slow nets, as before. Since the last record, repair_design
+with a 10 ps slew margin runs after those edits, as at the top (10 slew
+violations, 10 buffers in 10 nets), and hold repair adds 12 buffers.
 
-* Far registers. A register farther than 45 um (Manhattan) from every leaf
-  driver of its own clock gate gets a copy of its leaf driver beside it, fed
-  from the same branch net. The distance decides, not the estimated slew: a
-  first try with the slew as the trigger (30 um reach) added no driver,
-  because the estimated leaf wires read under the 65 ps limit where the
-  extracted one had read 67.3 ps at TT. On the routed tile the rule took
-  the two u_search result registers that had failed, and added one
-  BUFx12 (``eco_leaf_0``) beside them.
-* Signal slew. repair_design with a 10 ps slew margin runs after the edits,
-  on the extracted values with the edited nets estimated, as at the top. It
-  found 10 slew violations and added 10 buffers in 10 nets.
+.. list-table::
+   :header-rows: 1
 
-The stage's own lines:
+   * - Try (commit)
+     - Far registers
+     - Reroute (markers by iteration)
+     - Result
+   * - 1 (529eba4)
+     - a copy of the leaf driver (BUFx12) beside the two u_search result
+       registers, fed from its gate's branch net, which keeps the tree's
+       double-spacing rule
+     - 2,841, 615, 174, 152, 136, 103, 73, 73; stopped
+     - all 73 markers at the copy's pins (x 89 to 98 um, y 22 um), spacing
+       to clknet_0_u_search.result_clk
+   * - 2 (3fc6e9e)
+     - none
+     - 2,828, 309, 245, 13, 0 (53 min for the stage)
+     - on the extracted routes hold -60.4 ps before the Vt swaps, -53.6 ps
+       after (one endpoint, u_search.best_q[35]); the leaf wire of
+       clkbuf_2_0__f_u_search.result_clk to best_q[23] and best_q[35]
+       took 80.4 ps with 241 ps of slew at FF (43.9 fF); setup +8.9 ps
+       after 526 cells went to SLVT; one signal pin over the limit
+       (place2658/A, 347 ps). Not adopted.
+   * - 3 (5dd4d17)
+     - as try 1, with the double-spacing rule taken off the branch net that
+       feeds the copy
+     - see below
+     - see below
+
+A first version of the far-register rule used the estimated slew as its
+trigger (30 um reach) and added no driver: the estimate of those leaf wires
+read under the 65 ps limit where the extraction of the last ECO had read
+67.3 ps at TT. The rule now goes by distance: a register farther than 45 um
+(Manhattan) from every leaf driver of its own gate.
+
+The hold path of try 2 (fast corner, extracted):
 
 .. code-block:: text
 
-   worst slack max -42.7        (extracted, before the edits)
-   worst slack min 3.4
-   route_eco: 38 registers moved to a nearer clock leaf
-   route_eco: eco_leaf_0 (BUFx12_ASAP7_75t_L) copies clkbuf_2_0__f_u_search.result_clk for 2 registers
-   route_eco: 1 leaf drivers added for far registers
-   route_eco: signal round 1, 41 drivers moved or sized up
-   route_eco: signal round 2, 1 drivers moved or sized up
-   [INFO RSZ-0034] Found 10 slew violations.
-   [INFO RSZ-0038] Inserted 10 buffers in 10 nets.
-   [INFO RSZ-0032] Inserted 12 hold buffers.
-   route_eco: 64 cells new, resized or moved
-   route_eco: 148 nets rerouted
+   u_extrinsic.lane_info_q[181] CLK at 120.4 ps, three hold buffers, best_q[35]/SI at 191.7 ps
+   capture clock: clkbuf_2_0__f_u_search.result_clk/Y at 146.4 ps,
+                  241.1 ps slew, 80.4 ps wire, best_q[35]/CLK at 226.8 ps
+   -53.6 ps slack (VIOLATED)

@@ -12,36 +12,44 @@ levels, gldpc_tile (eight instances) and gldpc_top.
 ![Placed top: eight tiles in two mirrored rows around the spine, SRAM columns at both ends](runs/gldpc_top_place.png)
 
 **Status: not signed off.** The tile is routed with no router marker, and
-its sign-off gives SIGNOFF OPEN with 23 checks passed, among them setup and
-hold at every corner and mode, routing, DRC, LVS, IR drop, power, gate-level
-simulation and equivalence; its figures are recorded in
+its last whole sign-off run gives SIGNOFF OPEN with 23 checks passed, among
+them setup and hold at every corner and mode, routing, DRC, LVS, IR drop,
+power, gate-level simulation and equivalence; its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv). Open on the pending list: 2 clock
-pins and 9 signal pins over their slew limits after a slew ECO that
-reroutes only its edited nets, and its mutant score (run record "Tile, slew
-ECO with a partial reroute").
-The top is routed with no router marker and streamed out to GDS (record
-"Top, detailed route to zero markers"). Its clock trunk's inner nodes now
-stay off the end zones' SRAM columns, so global route met setup and hold
-after repair (record "Top, trunk nodes kept off the SRAM columns"). On the
-extracted routes it misses setup by 44.3 ps and hold by 25.3 ps, which await
-a routing ECO. Its function checks pass in sign-off (lock, design, bench,
-coverage, mutants); its layout and timing sign-off was running at commit
-687bc9d.
+pins and 9 signal pins over their slew limits, and its mutant score. The
+tile was rebuilt from an empty build folder with a routing ECO that gives
+far registers a leaf driver of their own (record "Tile, rebuild from an
+empty build folder with far-register leaf drivers"); the stages up to
+detailed route came out as before, marker for marker.
+The top was routed, streamed out and run through sign-off on its first
+pass (record "Top, first sign-off runs on the routed top"): setup -44.3 ps,
+hold -25.3 ps, 133 slew pins, one LVS short from an old tile abstract, and
+the RTL comparison failing on the 32 tile scan inputs. The causes are now
+taken upstream: placement buffers scan_mode and bounds fanout, the scan
+stitch keeps the tiles' scan inputs on their ports (the placed top then
+passes equiv and rtl, 6 of 6 each), the tile's abstract is read from the
+floorplan on and a provisional one leaves room for the routed tile, and the
+shift-mode removal check on the reset synchronizer's clear is cut with a
+proof. The rebuilt top, on provisional tile views, has no overflow in its
+global route's first pass, and that stage's hold repair was still running
+(record "Top, rebuild to global route on provisional tile views"); its
+detailed route, routing ECO and sign-off are not run yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
-[runs/](runs/runs.rst) name the commit each ran on. The tile's latest figures
-come from the scripts of commit 3c2c735, and the top's from those of commit
-687bc9d (commit a36d909 up to global route).
+[runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
+figures come from the scripts of commit 3c2c735, the top's routed figures
+from those of commit 687bc9d (commit a36d909 up to global route), and the
+rebuilt top's placement and tree figures from commit 0e010cd.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
 | Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 35,568 routed (TEST_PATTERNS = 16) | Tile, second pass to global route |
-| Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route | Top, first synthesis; Top, trunk nodes kept off the SRAM columns |
+| Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route; rebuilt with the fanout bound: 44,146 placed, 48,597 after its tree | Top, first synthesis; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
 | Engine cells | about 225,000 | 308,451 placed (+37%), 336,048 routed (+49%), open | check_targets on the routed levels: top 51,416 + 8 x tile 35,579 |
-| Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps | Tile, second pass to global route; Top, SRAM stacks centered on the spine |
+| Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps (rebuilt top +13.9 ps) | Tile, second pass to global route; Top, SRAM stacks centered on the spine; Top, rebuild to global route on provisional tile views |
 | Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top -44.3 ps at SS in sign-off's timing (TT +165.6 ps), no ECO yet | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
 | Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top -8.6 ps SS and -8.9 ps TT in sign-off's timing, -25.3 ps FF in the flow's and flat timing, at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
 | Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
@@ -55,7 +63,7 @@ come from the scripts of commit 3c2c735, and the top's from those of commit
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
-| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top not routed | Tile, slew ECO with a partial reroute |
+| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top 1 short into a tile, routed against the tile's older abstract | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of both levels | Tile, routing ECO; Top, first sign-off runs on the routed top |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
@@ -66,36 +74,38 @@ come from the scripts of commit 3c2c735, and the top's from those of commit
 Closed: the specification, interface and bit-exact model with its vectors,
 the RTL of both levels at full size, the self-checking testbench (nine runs at
 the top, five at the tile), the gated-clock check around it, coverage, the
-constraints of both modes, synthesis, scan insertion and stitching,
-floorplan, power grid and placement of both levels within the timing target,
-the tile's clock tree, global route and detailed route with no marker and
-its sign-off record, and the top's designed clock tree and global route
-without overflow. The CI test command (`make ci`, 11 steps)
-passed on a fresh clone of commit 7405601 with HOME empty (`ci: 11 passed,
-0 failed`, about 26 minutes, niced beside the top's detailed route).
+constraints of both modes with the proof behind the shift-mode exception
+(tests/formal), synthesis, scan insertion and stitching, floorplan, power
+grid and placement of both levels within the timing target, the tile's
+clock tree, global route, detailed route and sign-off record, and the top's
+designed clock tree and global route without overflow. The CI test command
+(`make ci`, 12 steps) passed on a fresh clone of commit 6ea75e7 with HOME
+set to an empty folder (`ci: 12 passed, 0 failed`, about 38 minutes, niced
+beside the tile's routing ECO and the top's global route).
 
 Open:
 
 * the tile's last violations: 2 clock pins (67.3 ps at TT) and 9 signal
-  pins (380.9 ps at SS) over their slew limits. The first need a leaf driver
-  of their own and the second a stronger driver for the net that a moved
-  buffer left behind, each in another reroute of the edited nets (record
-  "Tile, slew ECO with a partial reroute");
+  pins (380.9 ps at SS) over their slew limits in its last sign-off. A
+  routing ECO without a driver of their own made the clock pins worse (241
+  ps of slew at FF and a 53.6 ps hold miss, not adopted); the try with a
+  leaf driver of their own is in the record "Tile, rebuild from an empty
+  build folder with far-register leaf drivers";
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
-  sign-off bench may not make (a pending row starting with 'tool:');
-* the top's rebuild from its floorplan, whose database holds an older
-  abstract of the tile than the final LEF (sign-off's macros check), then a
-  routing ECO for its setup, hold and slew misses (setup -44.3 ps, hold
-  -8.6 ps at SS, 134 slew pins), the rest of its layout sign-off in one whole
-  run, the 77 registers that the RTL comparison does not prove, and flat
-  timing, which shows the same misses (record "Top, first sign-off runs on
-  the routed top"). The
-  end zones' leaf trees still cross the SRAM columns and come 63 to 75 ps
-  later on the guides than the tree estimates, which hold repair at global
-  route covers with about 1,200 buffers;
-* the engine's cell total (308,451 against about 225,000), which follows from
-  TEST_PATTERNS = 16 and the top's inverters and repair buffers.
+  sign-off bench may not make (a pending row starting with 'tool:'; the
+  same six again with signoff 1.6d this session);
+* the top: its rebuild on the routed tile's views through detailed route,
+  the routing ECO for setup, hold and slew, and one whole sign-off run; flat
+  timing and the top's own checks on the rebuilt top. The rebuilt tree
+  leaves two tiles about 50 ps before the register mean, and the hold
+  repair on the guides stalls on one SRAM read bit (now capped);
+* `make signoff` end to end from a clean checkout, which takes the tile and
+  then the top through their whole flows (about four and seven hours at
+  eight threads);
+* the engine's cell total (308,451 placed against about 225,000), which
+  follows from TEST_PATTERNS = 16 and the top's inverters and repair
+  buffers.
 
 RTL freeze is declared at commit 5527642, the last RTL change (the tile's
 result registers moved off their clock gate, for port timing). Any later RTL
