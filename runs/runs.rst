@@ -252,3 +252,21 @@ uncertainty. A dash means the stage does not give the figure.
      - 6,796 after iteration 0
      - \-
      - \-
+   * - `Top, rebuild to global route on provisional tile views <gldpc_top_rebuild.rst>`_
+     - global route, first pass (hold repair stalled)
+     - -279.0 (before repair; +13.9 placed, +0.1 tree)
+     - -13,636.2 (before repair)
+     - -85.4 (before repair)
+     - 0
+     - \-
+     - \-
+     - 48,597 (tree)
+   * - `Tile, rebuild from an empty build folder with far-register leaf drivers <gldpc_tile_rebuild.rst>`_
+     - routing ECO (three tries)
+     - +8.9 (try 2, flow)
+     - 0
+     - -53.6 (try 2, flow)
+     - 0
+     - 0 markers (try 2); 73 (try 1)
+     - \-
+     - 35,589 (try 2)
