@@ -49,8 +49,11 @@ violations, 10 buffers in 10 nets), and hold repair adds 12 buffers.
    * - 3 (5dd4d17)
      - as try 1, with the double-spacing rule taken off the branch net that
        feeds the copy
-     - see below
-     - see below
+     - 2,719, 338, 224, 1, 0 (59 min for the stage)
+     - on the extracted routes setup -38.6 ps and hold -2.3 ps before the
+       Vt swaps; after 506 cells went to SLVT (1.5%), setup +11.0 ps on the
+       swap search and hold +0.6 ps; two signal pins over the limit before
+       the swaps (place2658/A 380.9 ps, _43875_/A2 348.6 ps). Adopted.
 
 A first version of the far-register rule used the estimated slew as its
 trigger (30 um reach) and added no driver: the estimate of those leaf wires
