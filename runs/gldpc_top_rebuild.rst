@@ -89,3 +89,34 @@ passes (commit c74d35e). The path at the clock tree's estimate (slow
 corner): the SRAM is clocked at 510.0 ps and the register at 631.8 ps, 121.8
 ps apart (the SRAM lead of 90 ps and the output buffer's gated branch), so
 the read data's hold margin rests on the SRAM's own clock-to-output.
+
+The second run, with the cap, went through its repairs and reports. Its
+own lines:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 567 buffers in 349 nets.        (slew repair on the guides)
+   [WARNING RSZ-0062] Unable to repair all setup violations. (150 iterations)
+   [INFO RSZ-0046] Found 1095 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 30 hold buffers.
+   [INFO RSZ-0038] Inserted 19 buffers in 13 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max 1.3, hold -35.0 ps (stage report), 0 overflow
+   cells: 50263, 221 SLVT (0.4%, limit 25%)
+   6_grt: 6758.21 s elapsed, 3872864 kB peak
+
+The hold repair went on past the cap for over 1,000 steps: OpenROAD checks
+the cap only between sweeps over all failing endpoints, and the sweep under
+way was long. The database was then lost: after its last report the session
+read on past the old end of its script, which had been edited while the
+stage ran (a comment grew by two lines), failed on the fragment
+``rts/6_grt_antennas.rpt``, and make deleted ``6_grt.odb`` for the failed
+recipe. OpenROAD reads a script as it runs, so a stage's scripts must not be
+edited while it runs.
+
+The routed tile's views were ready by then (its LEF the same as the last
+pass's, byte for byte), so the top is being built again from synthesis on
+them (``make gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views
+NUM_CORES=6``, on the scripts of commit 798ca88).
