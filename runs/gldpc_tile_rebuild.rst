@@ -69,3 +69,62 @@ The hold path of try 2 (fast corner, extracted):
    capture clock: clkbuf_2_0__f_u_search.result_clk/Y at 146.4 ps,
                   241.1 ps slew, 80.4 ps wire, best_q[35]/CLK at 226.8 ps
    -53.6 ps slack (VIOLATED)
+
+Fill, final stage, GDS and views followed (``make gldpc_tile-gds
+gldpc_tile-views``); the abstract LEF came out byte for byte as the last
+pass's. Scan shift through the 4 chains of the final netlist passes (``make
+scan-tile``: 4,642 flops, 1,160 to 1,161 a chain).
+
+Sign-off
+--------
+
+Two whole runs, ``signoff run signoff/gldpc_tile.toml --record`` (signoff
+1.6d), 12 and then 8 jobs. The first ended SIGNOFF FAIL only because the
+pending row for the clock-pin slew no longer matched any failure ("nothing
+fails under the pending row gldpc_tile:clocks:slew/*: remove the row"); the
+row was removed and the second run (``build/signoff/gldpc_tile``) gave:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst place2658/A 0.3494 ns (at most 0.32)
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN gldpc_tile (not signed off): 24 passed; open: mutants, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - Last pass (record "Tile, slew ECO with a partial reroute")
+   * - Setup, func, SS / TT / FF (ps)
+     - +10.9 / +111.7 / +164.9
+     - +2.6 / +105.2 / +161.6
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +6.4 / +2.4 / +0.6
+     - +16.2 / +8.7 / +3.1
+   * - Clock-pin slew, worst at TT (limit 60 ps)
+     - 49.4 ps, check passes
+     - 67.3 ps on 2 pins
+   * - Signal pins over 320 ps at SS
+     - 1 (349.4 ps)
+     - 9 (380.9 ps)
+   * - Port registers from their mean, clock skew
+     - 33.6 ps, 80.4 ps
+     - 27.5 ps, 73.6 ps
+   * - Cells, SLVT, utilization
+     - 35,590, 535 (1.5%), 66.5%
+     - 35,579, 1.4%, 66%
+   * - Power, IR drop
+     - 13.86 mW, 0.36%
+     - 13.83 mW, 0.36%
+   * - Routing, DRC, LVS
+     - 0 violations, clean, clean
+     - the same
+
+The far registers' own leaf driver closed the clock-pin slew, and repair
+buffering took 8 of the 9 slow signal pins. Hold at FF is now +0.6 ps, less
+than the 4 to 6 ps by which flat timing across the levels has read a
+block's hold worse than its own run elsewhere, so the top's flat timing may
+show it. The one slow pin is left: its net read under the limit on the
+estimates that the ECO repairs on.
