@@ -262,11 +262,11 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 48,597 (tree)
    * - `Tile, rebuild from an empty build folder with far-register leaf drivers <gldpc_tile_rebuild.rst>`_
-     - routing ECO (three tries)
-     - +8.9 (try 2, flow)
+     - routing ECO (three tries), GDS, sign-off (full run)
+     - +10.9 (sign-off)
      - 0
-     - -53.6 (try 2, flow)
+     - +0.6 (sign-off, FF)
      - 0
-     - 0 markers (try 2); 73 (try 1)
-     - \-
-     - 35,589 (try 2)
+     - 0 (routing, DRC and LVS pass)
+     - 4,696 (66.5%)
+     - 35,590

@@ -11,16 +11,14 @@ levels, gldpc_tile (eight instances) and gldpc_top.
 
 ![Placed top: eight tiles in two mirrored rows around the spine, SRAM columns at both ends](runs/gldpc_top_place.png)
 
-**Status: not signed off.** The tile is routed with no router marker, and
-its last whole sign-off run gives SIGNOFF OPEN with 23 checks passed, among
-them setup and hold at every corner and mode, routing, DRC, LVS, IR drop,
-power, gate-level simulation and equivalence; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 2 clock
-pins and 9 signal pins over their slew limits, and its mutant score. The
-tile was rebuilt from an empty build folder with a routing ECO that gives
-far registers a leaf driver of their own (record "Tile, rebuild from an
-empty build folder with far-register leaf drivers"); the stages up to
-detailed route came out as before, marker for marker.
+**Status: not signed off.** The tile was rebuilt from an empty build
+folder with `make` and is routed with no router marker; its sign-off gives
+SIGNOFF OPEN with 24 checks passed, among them setup and hold at every
+corner and mode, clocks, routing, DRC, LVS, IR drop, power, gate-level
+simulation and equivalence; its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 1 signal
+pin over its slew limit and the mutant score (record "Tile, rebuild from an
+empty build folder with far-register leaf drivers").
 The top was routed, streamed out and run through sign-off on its first
 pass (record "Top, first sign-off runs on the routed top"): setup -44.3 ps,
 hold -25.3 ps, 133 slew pins, one LVS short from an old tile abstract, and
@@ -30,16 +28,18 @@ stitch keeps the tiles' scan inputs on their ports (the placed top then
 passes equiv and rtl, 6 of 6 each), the tile's abstract is read from the
 floorplan on and a provisional one leaves room for the routed tile, and the
 shift-mode removal check on the reset synchronizer's clear is cut with a
-proof. The rebuilt top, on provisional tile views, has no overflow in its
-global route's first pass, and that stage's hold repair was still running
-(record "Top, rebuild to global route on provisional tile views"); its
-detailed route, routing ECO and sign-off are not run yet.
+proof. The rebuilt top, on provisional tile views, went through global
+route without overflow, setup +1.3 ps and hold -35.0 ps on one SRAM read
+bit after repair, but that database was lost (record "Top, rebuild to
+global route on provisional tile views"). It is being built again on the
+routed tile's views; its detailed route, routing ECO and sign-off are not
+run yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
-figures come from the scripts of commit 3c2c735, the top's routed figures
+figures come from the scripts of commit 5dd4d17, the top's routed figures
 from those of commit 687bc9d (commit a36d909 up to global route), and the
 rebuilt top's placement and tree figures from commit 0e010cd.
 
@@ -50,21 +50,21 @@ rebuilt top's placement and tree figures from commit 0e010cd.
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route; rebuilt with the fanout bound: 44,146 placed, 48,597 after its tree | Top, first synthesis; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
 | Engine cells | about 225,000 | 308,451 placed (+37%), 336,048 routed (+49%), open | check_targets on the routed levels: top 51,416 + 8 x tile 35,579 |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps (rebuilt top +13.9 ps) | Tile, second pass to global route; Top, SRAM stacks centered on the spine; Top, rebuild to global route on provisional tile views |
-| Setup after routing, sign-off at SS | met | tile +2.6 ps after the slew ECO; top -44.3 ps at SS in sign-off's timing (TT +165.6 ps), no ECO yet | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
-| Hold, sign-off at FF, 8 ps | met | tile +3.1 ps at FF, +8.7 TT, +16.2 SS; top -8.6 ps SS and -8.9 ps TT in sign-off's timing, -25.3 ps FF in the flow's and flat timing, at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
+| Setup after routing, sign-off at SS | met | tile +10.9 ps (TT +111.7, FF +164.9); top -44.3 ps at SS in sign-off's timing (TT +165.6 ps), no ECO yet | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, first sign-off runs on the routed top |
+| Hold, sign-off at FF, 8 ps | met | tile +0.6 ps at FF, +2.4 TT, +6.4 SS; top -8.6 ps SS and -8.9 ps TT in sign-off's timing, -25.3 ps FF in the flow's and flat timing, at an SRAM's write data (+1.9 ps on the guides after repair) | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, first sign-off runs on the routed top |
 | Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
-| Port registers from their mean clock arrival | within 47.1 ps | tile 27.5 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, slew ECO with a partial reroute; Top, clock trunk against the global route |
-| Clock pin slew at TT | at most 60 ps | tile 67.3 ps on 2 of 4,642 pins after the slew ECO (74.5 ps on 19 before) | Tile, slew ECO with a partial reroute |
-| Signal slew | at most 320 ps | tile 9 pins over at SS, none at TT or FF, after the slew ECO (worst 380.9 ps; 82 pins before) | Tile, slew ECO with a partial reroute |
-| SLVT share | at most 25% a level | tile 1.4% after the slew ECO; top 0.4% after global route | Tile, slew ECO with a partial reroute; Top, trunk nodes kept off the SRAM columns |
+| Port registers from their mean clock arrival | within 47.1 ps | tile 33.6 ps; top 27.6 ps slow, 21.0 ps fast after its tree | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, clock trunk against the global route |
+| Clock pin slew at TT | at most 60 ps | tile 49.4 ps worst, check passes (67.3 ps on 2 pins before the far registers got their own leaf driver) | Tile, rebuild from an empty build folder with far-register leaf drivers |
+| Signal slew | at most 320 ps | tile 1 pin over at SS (349.4 ps), none at TT or FF (9 pins before this ECO, 82 before the first) | Tile, rebuild from an empty build folder with far-register leaf drivers |
+| SLVT share | at most 25% a level | tile 1.5% (535 of 35,590); top 0.4% after global route | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, trunk nodes kept off the SRAM columns |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns |
-| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, slew ECO with a partial reroute; Top, detailed route to zero markers |
-| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top 1 short into a tile, routed against the tile's older abstract | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
-| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.8 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, slew ECO with a partial reroute; Top, first sign-off runs on the routed top |
+| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, detailed route to zero markers |
+| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top 1 short into a tile, routed against the tile's older abstract | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, first sign-off runs on the routed top |
+| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, rebuild from an empty build folder with far-register leaf drivers; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of both levels | Tile, routing ECO; Top, first sign-off runs on the routed top |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
@@ -85,12 +85,11 @@ beside the tile's routing ECO and the top's global route).
 
 Open:
 
-* the tile's last violations: 2 clock pins (67.3 ps at TT) and 9 signal
-  pins (380.9 ps at SS) over their slew limits in its last sign-off. A
-  routing ECO without a driver of their own made the clock pins worse (241
-  ps of slew at FF and a 53.6 ps hold miss, not adopted); the try with a
-  leaf driver of their own is in the record "Tile, rebuild from an empty
-  build folder with far-register leaf drivers";
+* the tile's last violation: 1 signal pin at 349.4 ps (limit 320) at SS,
+  on a net that read under the limit on the estimates that its ECO repairs
+  on; hold at FF is +0.6 ps, thinner than the gap that flat timing may read
+  (record "Tile, rebuild from an empty build folder with far-register leaf
+  drivers");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
