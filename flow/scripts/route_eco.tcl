@@ -215,18 +215,24 @@ global_route -start_incremental
 # routed leaf wires came out too slow. Each register whose clock pin is over the limit moves to the leaf
 # of its own clock gate whose driver is nearest to it, which keeps it in its branch of the tree. A leaf
 # driver left without load is removed.
-set leaves [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-            dict lappend leaves [clock_root $driver] $driver
-            break
+# Leaf drivers by their clock gate or port: the buffers that drive registers' clock pins
+proc clock_leaves {} {
+    global block
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                dict lappend leaves [clock_root $driver] $driver
+                break
+            }
         }
     }
+    return $leaves
 }
+set leaves [clock_leaves]
 set leaf_nets {}
 set count 0
 foreach inst [$block getInsts] {
@@ -279,18 +285,7 @@ puts "route_eco: $count registers moved to a nearer clock leaf"
 # it, the tile's reroute left 73 router markers at the copy's pins after eight iterations.
 if {[info exists eco_clock_reach]} {
     set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
-    set leaves [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-                dict lappend leaves [clock_root $driver] $driver
-                break
-            }
-        }
-    }
+    set leaves [clock_leaves]
     set clones {}
     set handled [dict create]
     foreach inst [$block getInsts] {
