@@ -120,3 +120,7 @@ The routed tile's views were ready by then (its LEF the same as the last
 pass's, byte for byte), so the top is being built again from synthesis on
 them (``make gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views
 NUM_CORES=6``, on the scripts of commit 798ca88).
+
+On the routed tile's views, placement gave setup +4.6 ps at SS and 44,181
+cells (281 fanout violations repaired), against +13.9 ps and 44,146 on the
+provisional views.
