@@ -119,7 +119,7 @@ which is the project's sign-off and is needed by CI and by every check below.
 | Command | What it does |
 |---|---|
 | `.ci/run` | CI: installs what it uses, then `make ci` |
-| `make ci` | `scripts/run_ci.sh`: model test, tile unit test, reset-crossing check, sign-off function runs with mutants and coverage at both levels, the gated-clock check, the tile through placement with its floorplan and scan checks, the top's synthesis on views of the placed tile, and the early sign-off of both levels. Its last line is `ci: N passed, N failed`. |
+| `make ci` | `scripts/run_ci.sh`: model test, tile unit test, reset-crossing check, the proof behind the shift-mode exception on the reset synchronizer (`tests/formal/run.sh`), sign-off function runs with mutants and coverage at both levels, the gated-clock check, the tile through placement with its floorplan and scan checks, the top's synthesis on views of the placed tile, and the early sign-off of both levels. Its last line is `ci: N passed, N failed`. |
 | `make gldpc_tile-place` | the tile from RTL to placement (`NUM_CORES`, default 4) |
 | `make gldpc_tile-gds`, `make gldpc_tile-views` | the tile to GDS through its routing ECO stage, and its LEF and Liberty views |
 | `make gldpc_top-place`, `make gldpc_top-route` | the top to placement or detailed route, on the tile's views (`TILE_VIEWS` can name a copy, such as the one `make gldpc_top-tile-snapshot` takes) |
