@@ -93,7 +93,7 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d this session);
+  same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
 * the top: its rebuild on the routed tile's views through detailed route,
   the routing ECO for setup, hold and slew, and one whole sign-off run; flat
   timing and the top's own checks on the rebuilt top. The rebuilt tree
