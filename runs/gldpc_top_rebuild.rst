@@ -124,3 +124,12 @@ NUM_CORES=6``, on the scripts of commit 798ca88).
 On the routed tile's views, placement gave setup +4.6 ps at SS and 44,181
 cells (281 fanout violations repaired), against +13.9 ps and 44,146 on the
 provisional views.
+
+The tree on those views (tile insertion 201.3 ps at SS, against 220.3 ps on
+the provisional views) gave setup +10.6 ps after repair and 49,695 cells,
+register spread 45.0 ps and port registers within 18.6 ps at SS. The tiles'
+clock pins came out worse balanced: u_tile1 and u_tile5 +68.7 and +68.5 ps
+after the register mean (with their insertion), u_tile2 and u_tile6 -48.2
+and -47.7 ps, the other four within 16 ps; the hanging rounds ended with
+pins -44.0 to +73.4 ps from their goals and no buffer left to move. This is
+the next thing to mend in the tree stage before the top's global route.
