@@ -79,9 +79,9 @@ constraints of both modes with the proof behind the shift-mode exception
 grid and placement of both levels within the timing target, the tile's
 clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
-(`make ci`, 12 steps) passed on a fresh clone of commit 6ea75e7 with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, about 38 minutes, niced
-beside the tile's routing ECO and the top's global route).
+(`make ci`, 12 steps) passed on a fresh clone of commit e99754c with HOME
+set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes, niced
+beside the top's flow).
 
 Open:
 
