@@ -96,11 +96,12 @@ Open:
   same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
 * the top: its rebuild on the routed tile's views through detailed route,
   the routing ECO for setup, hold and slew, and one whole sign-off run; flat
-  timing and the top's own checks on the rebuilt top. The rebuilt tree
-  leaves two tiles about 50 ps before the register mean, and the hold
-  repair on the guides stalls on one SRAM read bit (now capped);
+  timing and the top's own checks on the rebuilt top. On the routed tile's
+  views the tree leaves the tiles' clock pins 48 ps before to 69 ps after
+  the register mean, and the hold repair on the guides stalls on one SRAM
+  read bit (now capped);
 * `make signoff` end to end from a clean checkout, which takes the tile and
-  then the top through their whole flows (about four and seven hours at
+  then the top through their whole flows (about three and seven hours at
   eight threads);
 * the engine's cell total (308,451 placed against about 225,000), which
   follows from TEST_PATTERNS = 16 and the top's inverters and repair
