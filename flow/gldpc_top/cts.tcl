@@ -252,7 +252,10 @@ proc distance {iterm x y} {
 # nearest its goal, so that the tree's nets see one buffer input and no long branch. A macro gets a second
 # buffer at its pin, because an SRAM clock pin (25 fF) at the end of a long wire arrives late and slow. A
 # buffer that misses its goal by more than the tolerance moves to the net that corrects most of the miss,
-# for a few rounds.
+# for a few rounds, and a pin that is still early after them gets delay buffers ahead of its own buffer.
+# A net later than the target counts three times its lateness, since only earliness can be made up: within
+# reach of the tiles u_tile1 and u_tile2 the trunk offers nets at about 195 and 366 ps (SS) and none
+# between, and choosing by distance alone left those tiles 68.7 ps late and 48.2 ps early.
 proc nearest_tree_net {pin target} {
     global tree_nets macro_clock_reach macro_clock_loads
     set best {}
@@ -261,7 +264,8 @@ proc nearest_tree_net {pin target} {
         set length [distance $pin $x $y]
         if {$length > $macro_clock_reach} continue
         if {[hung_loads $net] >= $macro_clock_loads} continue
-        set miss [expr {abs($arrival - $target) + 0.01 * $length}]
+        set late [expr {$arrival - $target}]
+        set miss [expr {($late > 0 ? 3.0 * $late : -$late) + 0.01 * $length}]
         if {![llength $best] || $miss < $best_miss} {
             set best [list $net $arrival $length]
             set best_miss $miss
@@ -350,6 +354,35 @@ proc hang_pins {items} {
         puts [format "cts: round %d, %d pins %+.1f to %+.1f ps from their goals, %d buffers moved" $round \
             [llength $hung] [lindex $misses 0] [lindex $misses end] $moved]
     }
+    delay_early_pins $hung
+}
+
+# Delay buffers ahead of the buffer of each hung pin that is early by more than the tolerance, one for each
+# delay step of its earliness, rounded to the nearest; then the pins are measured again.
+proc delay_early_pins {hung} {
+    global slow clock_delay_step macro_clock_tolerance delay_buffers
+    if {![info exists delay_buffers]} {
+        set delay_buffers {}
+    }
+    set added 0
+    foreach item $hung {
+        lassign $item pin goal buffer
+        set miss [expr {[iterm_arrival $pin $slow] - $goal}]
+        if {$miss >= -$macro_clock_tolerance} continue
+        set count [expr {int(round(-$miss / $clock_delay_step))}]
+        delay_chain [$buffer findITerm A] $count
+        incr added $count
+    }
+    estimate_parasitics -placement
+    mean_clock_arrival clk $slow
+    set misses {}
+    foreach item $hung {
+        lassign $item pin goal buffer
+        lappend misses [expr {[iterm_arrival $pin $slow] - $goal}]
+    }
+    set misses [lsort -real $misses]
+    puts [format "cts: %d delay buffers ahead of early pins, %d pins %+.1f to %+.1f ps from their goals" $added \
+        [llength $hung] [lindex $misses 0] [lindex $misses end]]
 }
 
 # Registers below a net, through buffers and clock gates
