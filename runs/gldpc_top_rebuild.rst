@@ -133,3 +133,72 @@ after the register mean (with their insertion), u_tile2 and u_tile6 -48.2
 and -47.7 ps, the other four within 16 ps; the hanging rounds ended with
 pins -44.0 to +73.4 ps from their goals and no buffer left to move. This is
 the next thing to mend in the tree stage before the top's global route.
+
+Tree with the tiles balanced
+----------------------------
+
+The tree stage's log and a probe of its database (the trunk's nets within
+120 um of each tile clock pin, with their drivers' arrivals at SS) gave the
+cause: within reach of u_tile1 and u_tile5 the trunk offers nets at about
+195 ps and 366 ps and none between, and within reach of u_tile2 and u_tile6
+nets at about 193 ps and 366 ps. The goal at a tile's pin is the register
+mean less the tile's insertion, about 307 ps, and the two buffers of the
+hung pin with their wire take about 97 ps. The hanging rounds chose the net
+nearest the target on either side, and a net too late cannot be made up.
+
+Commit 4c29d7b: a net later than the target counts three times its
+lateness, so that the choice falls on the earlier net, and a hung pin still
+early by more than the tolerance after the rounds gets BUFx2 delay buffers
+ahead of its own buffer, one for each 20 ps step. The same rule serves the
+clock gates (32 pins) and the SRAMs. The tree stage ran again from the
+placed database at eight threads (``make gldpc_top-cts
+TILE_VIEWS=$PWD/build/gldpc_top_tile_views NUM_CORES=8``; earlier stages
+unchanged):
+
+.. code-block:: text
+
+   cts: 12 delay buffers ahead of early pins, 32 pins -10.4 to +31.7 ps from their goals   (clock gates)
+   cts: 11 delay buffers ahead of early pins, 25 pins -12.7 to +16.7 ps from their goals   (SRAMs, tiles)
+   cts: slow clk registers 8710, arrivals 487.9 to 536.3 ps, mean 508.0, spread 48.4 ps
+   cts: slow port registers 212, farthest from the mean +16.0 ps
+   cts: slow macro clock pins from the mean (tiles with insertion): u_tile0 -8.0, u_tile1 -16.4,
+        u_tile2 -11.8, u_tile3 -11.2, u_tile4 -7.6, u_tile5 -15.8, u_tile6 -10.7, u_tile7 -10.8, ...
+   cts: fast ... u_tile0 +2.2, u_tile1 -7.9, u_tile2 -5.7, u_tile3 -0.2, u_tile4 +2.5,
+        u_tile5 -7.5, u_tile6 -5.0, u_tile7 +0.1, ...
+   cts: 2686 cells added by hold repair
+   worst slack max 3.0
+   cells: 48491, 137 SLVT (0.3%, limit 25%)
+   5_cts: 875.43 s elapsed, 1839780 kB peak
+
+The tiles now sit 7.6 to 16.4 ps before the register mean at SS and within
+8 ps of it at FF (48.2 to 68.7 ps off before). The SRAMs came 74.9 to
+101.0 ps before the mean at SS against the lead of 90 ps (48.1 to 102.9
+before); u_east/u_hd_sram, whose read data held the stalled hold repair, is
+the latest at -74.9 ps.
+
+Scan chains closed into loops by the tree stage
+-----------------------------------------------
+
+The global route on that tree (eight threads) warned ``RSZ-0104 Net
+scan_in[9] only has one pin`` for 32 of the 33 scan input ports. A probe
+of the tree database showed each of those ports without a load and each
+tile's scan inputs driven by top flops (``u_tile0/scan_in[0]`` by
+``u_west/u_lane1/channel_rows[46]``), while the tile's scan outputs still
+fed the first top flop of their chain: every chain through a tile was a
+loop. The cause is the tree stage's reorder of the scan chains by clock
+branch, written for the earlier stitch that put the tile at the end of its
+chain: it took the tile's scan input as the chain's exit. Since the stitch
+keeps the tile at the start of its chain (commit 3475dcf), the exit is the
+scan output port's side. The placed top, on which equiv and rtl passed 6/6
+(``build/signoff/top_place_s7``), predates the reorder, and those checks
+compare with scan_en and scan_mode at 0, where the chains carry no data; the
+warning was in the log of the lost global route of the first rebuild too
+(78 lines) and was not read then. Scan shift (``make scan-top``) and the
+sign-off's equivalence of the tiles' scan pins would have failed on the
+routed top.
+
+The global route was stopped during its hold repair (setup had gone from
+-353.9 ps before repair to -97.9 ps, hold to -1.4 ps on one endpoint). The
+reorder now follows the chain from the tile's scan output to the pin ahead
+of the scan output port, checks that the first flop is fed by the tile, and
+the stage stops if any scan input port is left without a load.

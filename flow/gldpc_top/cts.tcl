@@ -536,9 +536,15 @@ puts [format "cts: %d delay buffers, %s" [llength $delay_buffers] [register_spre
 # Scan chains by clock branch
 # Placement stitched each chain by position alone, so that consecutive flops often sit on different leaf
 # nets of the tree, and every such link needs hold buffers against the skew and the on-chip variation
-# between the branches. Each chain that ends in a tile is reordered here with the same flops: the flops of
+# between the branches. Each chain that holds a tile is reordered here with the same flops: the flops of
 # one leaf net stay together in order of position, and the leaf groups follow one another by distance.
 # A synchronizer's two stages stay together, stage1 first. The chain record is written again.
+# The stitch keeps the tile at the start of such a chain (flow/scripts/scan_stitch.tcl, "Chain ends"): the
+# chain runs from the scan input port through the tile, then from the tile's scan output through this
+# level's flops to the scan output port. The reorder keeps both ends. Written for the earlier stitch, which
+# put the tile at the end, it took the tile's scan input for the chain's exit: on the rebuilt top it closed
+# each of the 32 chains into a loop through its tile and left the 32 scan input ports without a load, seen
+# as RSZ-0104 warnings in global route.
 proc read_chains {file} {
     set chains {}
     set stream [open $file]
@@ -673,6 +679,25 @@ proc chain_in_database {names} {
     return $ordered
 }
 
+# The pin that a chain's last flop drives towards the scan output port: the port itself, or the input of
+# the first of the buffers ahead of it.
+proc chain_exit {out_port members} {
+    set side $out_port
+    set net [$out_port getNet]
+    for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[dict exists $members [$inst getName]]} {
+            return $side
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set side [$inst findITerm A]
+        set net [$side getNet]
+    }
+    error "cts: [$out_port getName] is not driven from the flops of its chain through buffers"
+}
+
 proc branch_changes {insts} {
     set changes 0
     set previous ""
@@ -698,9 +723,23 @@ foreach chain $chains {
     }
     set insts [chain_in_database [dict get $chain flops]]
     incr before [branch_changes $insts]
-    lassign [dict get $chain block] block_name block_input
-    set exit [[$block findInst $block_name] findITerm $block_input]
+    set block_name [lindex [dict get $chain block] 0]
     set net [[[lindex $insts 0] findITerm SI] getNet]
+    set head [net_driver $net]
+    for {set hops 0} {$hops < 20 && $head ne "NULL" && [string match BUF* [[[$head getInst] getMaster] getName]]} {incr hops} {
+        set head [net_driver [[[$head getInst] findITerm A] getNet]]
+    }
+    if {$head eq "NULL" || [[$head getInst] getName] ne $block_name} {
+        error "cts: [dict get $chain line]: the first flop's scan input is not driven by $block_name"
+    }
+    if {![regexp {\mout (\S+)} [dict get $chain line] -> out_name]} {
+        error "cts: no scan output port in '[dict get $chain line]'"
+    }
+    set members [dict create]
+    foreach inst $insts {
+        dict set members [$inst getName] 1
+    }
+    set exit [chain_exit [$block findBTerm $out_name] $members]
     set ordered [order_by_branch $insts]
     foreach inst $insts {
         [$inst findITerm SI] disconnect
@@ -740,17 +779,23 @@ set stream [open $chain_file.tmp w]
 puts $stream [join $chain_head \n]
 foreach chain $rewritten {
     puts $stream [dict get $chain line]
-    foreach name [dict get $chain flops] {
-        puts $stream "flop $name"
-    }
     if {[dict get $chain block] ne ""} {
         puts $stream "block [dict get $chain block]"
+    }
+    foreach name [dict get $chain flops] {
+        puts $stream "flop $name"
     }
     puts $stream end
 }
 close $stream
 file rename -force $chain_file.tmp $chain_file
 puts "cts: scan links between leaf nets $before before the reorder, $after after it"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match "$scan_in_port\\\[*" [$bterm getName]] && ($net eq "NULL" || ![llength [$net getITerms]])} {
+        error "cts: scan input port [$bterm getName] drives nothing after the reorder"
+    }
+}
 
 # Clock figures
 # Register arrivals at each corner, the registers on port paths against the mean, and the macro pins
