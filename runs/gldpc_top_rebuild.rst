@@ -202,3 +202,82 @@ The global route was stopped during its hold repair (setup had gone from
 reorder now follows the chain from the tile's scan output to the pin ahead
 of the scan output port, checks that the first flop is fed by the tile, and
 the stage stops if any scan input port is left without a load.
+
+The tree stage ran again with the reorder mended (commit 704f147, eight
+threads): the clock figures as above, setup +13.5 ps after repair, 48,509
+cells, 2,690 hold buffers. The last flop of each chain now drives a scan
+output port, so the port registers include them: farthest from the mean
++28.3 ps at SS and +39.6 ps at FF (``u_east/hd_wdata[48]``, the last flop
+of a chain). The project's shift check on the tree database's netlist,
+with the routed tile's netlist and chain file (``check_scan_shift.py
+--netlist`` of ``5_cts`` written by ``write_verilog``, ``--block`` of the
+tile's ``9_final.v``), passes all 33 chains, 45,889 flops, 45 to 1,433 a
+chain.
+
+Global route on the mended tree
+-------------------------------
+
+``make gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views
+NUM_CORES=8`` on the tree of commit 704f147. Its own lines:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M3   ...   0 /  1 /  2
+   M4   ...   2 /  0 / 67
+   M6   ...   1 /  0 /  1
+   M7   ...   0 /  1 /  1
+   Total      3 /  2 / 71
+   worst slack max -295.7
+   worst slack min -102.2
+   tns max -11302.5
+   [INFO RSZ-0038] Inserted 762 buffers in 442 nets.          (slew, on the guides)
+   final | ... | -378.555 | -8187.1 | -471.2 | 3 | u_east/u_lane3/channel_rows\[20\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.  (150 iterations)
+   [INFO RSZ-0046] Found 767 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 762 hold buffers.
+   [INFO RSZ-0038] Inserted 105 buffers in 59 nets.
+   [INFO RSZ-0098] No setup violations found                  (second setup repair)
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   6_grt: 9211.58 s elapsed, 3780552 kB peak
+   make: *** Deleting file 'build/gldpc_top/6_grt.odb'
+
+* Overflow: 71 edges at five places, all at the corners of the tile rows
+  beside the end zones (x = 711.9 to 713.1 um, y = 54.7 to 56.4 um, and
+  x = 136.8, y = 54.2 um), where the lanes' nets turn from the end zone
+  into the spine. The provisional abstract of the first rebuild, which
+  covered the tile's full height, gave none there.
+* Setup: the worst paths run from a lane's SRAM read data through its
+  transposer and OR gate (``u_east/u_lane3/_2163_``, an OR2x2 at x = 813 um
+  driving 54.5 fF with 346 ps of slew) and four placement buffers to its
+  ``channel_rows`` register near x = 400 um, in the middle of the spine
+  where its loads are. The first setup repair ended at -378.6 ps on three
+  such endpoints; after the hold buffers and the incremental route the
+  second found no violation, as in the first rebuild.
+* Hold: the repair brought 767 endpoints to one, the scan link into
+  ``u_west/u_lane1/channel_rows[24]`` at -44.7 ps, on which it then went on
+  for some 400 steps without progress, as on the SRAM read bit of the first
+  rebuild; the cap ended it at the end of its sweep.
+* The stage saved its database and guides, then stopped in its own
+  reports: the antenna repair, with no diode cell in the platform, left the
+  router without its routes, and ``estimate_parasitics -global_routing``
+  failed (EST-0005). make deleted ``6_grt.odb`` for the failed recipe. The
+  reports now come ahead of the antenna repair.
+
+The congestion map drawn from the saved guides (``congestion_map.py``) shows
+the spine's two edges, where the tiles' pins are, and the end zones' pin
+channels as the busiest places, with the corners above.
+
+Rebuild on the tile's stable abstract
+-------------------------------------
+
+The tile's second ECO round moved its abstract's top edge again (record
+"Tile, routing ECO with a second round on the extracted routes"), and the
+views stage now writes one abstract from any source, the provisional one's
+shape. The top is being built again from synthesis on it (``make
+gldpc_tile-views``, ``make gldpc_top-tile-snapshot``, then ``make
+gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views NUM_CORES=12``),
+with the report order mended; its results are not in this record.

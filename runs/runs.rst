@@ -261,6 +261,15 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - \-
      - 48,597 (tree)
+   * - `Top, rebuild to global route on provisional tile views <gldpc_top_rebuild.rst>`_ (on the routed tile's views, tree mended, scan reorder mended)
+     - global route (database lost to a report error after its save)
+     - +13.5 at the tree; -295.7 on the guides before repair, no setup violation after it
+     - -11,302.5 (before repair)
+     - -102.2 before repair, -44.7 at the end of hold repair (one scan link)
+     - 71 (tile-row corners)
+     - \-
+     - \-
+     - 48,509 (tree), 50,161 (global route)
    * - `Tile, rebuild from an empty build folder with far-register leaf drivers <gldpc_tile_rebuild.rst>`_
      - routing ECO (three tries), GDS, sign-off (full run)
      - +10.9 (sign-off)
@@ -270,3 +279,12 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 (routing, DRC and LVS pass)
      - 4,696 (66.5%)
      - 35,590
+   * - `Tile, routing ECO with a second round on the extracted routes <gldpc_tile_second_round.rst>`_
+     - routing ECO (two rounds), GDS, sign-off (full run)
+     - +3.9 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 4,719 (66.9%)
+     - 35,908

@@ -70,9 +70,9 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.3 M6 0.15}
 # Setup is repaired on the extracted routes to a margin, because sign-off's extraction read 9 ps below the
 # flow's after a 10 ps margin (-2.8 ps against +6.4 ps). Clock pins are held to 65 ps at the slow corner,
 # about 54 ps at the typical, and signal pins to 300 ps against the 320 ps limit. Hold is repaired to its
-# own margin before the reroute, on estimates for the edited nets, and the reroute ends after the given
-# number of router iterations.
-set eco_hold_margin 5
+# own margin before the reroute, on estimates for the edited nets, and again on the extracted routes in the
+# second round; the reroute ends after the given number of router iterations.
+set eco_hold_margin 10
 set eco_setup_margin 25
 set eco_clock_slew 65
 set eco_signal_slew 300
@@ -85,3 +85,7 @@ set eco_route_iterations 20
 set eco_repair_design 1
 set eco_slew_margin 10
 set eco_clock_reach 45
+# Repair runs a second time on the extracted routes of the first reroute (see the stage), and hold is
+# repaired to 10 ps: the first ECO left hold at +0.6 ps at FF, and flat timing across the levels reads
+# hold inside a block some ps worse than the block alone.
+set eco_second_round 1

@@ -52,6 +52,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_grt_congestion_final.rpt
 
+# Reports
+# They come ahead of the antenna repair. The platform has no diode cell (GRT-0246), and on the rebuilt
+# top's route (71 overflow edges left) the repair left the router without its routes: the report's
+# estimate_parasitics -global_routing after it stopped the stage with EST-0005 once the database was saved,
+# and make deleted 6_grt.odb.
+estimate_parasitics -global_routing
+report_stage 6_grt
+report_clock_skew
+report_slvt_share
+
 # Antennas
 repair_antennas
 check_antennas -report_file $build_dir/reports/6_grt_antennas.rpt
@@ -59,9 +69,3 @@ check_placement -verbose
 
 save_stage 6_grt
 write_guides $build_dir/6_grt.guide
-
-# Reports
-estimate_parasitics -global_routing
-report_stage 6_grt
-report_clock_skew
-report_slvt_share

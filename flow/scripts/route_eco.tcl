@@ -192,14 +192,18 @@ proc clock_root {inst} {
 
 # What the edits may change
 # The global router takes the guides of the route, so that only nets whose pins change get new ones.
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+proc snapshot {} {
+    global block masters_before pins_before
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
+snapshot
 read_guides $eco_guides
 if {[info exists layer_adjustments]} {
     foreach {layer adjustment} $layer_adjustments {
@@ -457,14 +461,18 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
     repair_design -slew_margin $eco_slew_margin
 }
 
-# Hold
-if {[info exists hold_delay_cells]} {
-    unset_dont_use [get_lib_cells $hold_delay_cells]
+# Hold, with the level's hold cells freed meanwhile
+proc eco_hold_repair {} {
+    global hold_delay_cells eco_hold_margin
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use [get_lib_cells $hold_delay_cells]
+    }
+    repair_hold $eco_hold_margin
+    if {[info exists hold_delay_cells]} {
+        set_dont_use [get_lib_cells $hold_delay_cells]
+    }
 }
-repair_hold $eco_hold_margin
-if {[info exists hold_delay_cells]} {
-    set_dont_use [get_lib_cells $hold_delay_cells]
-}
+eco_hold_repair
 
 # Legalization of the new, resized and moved cells
 foreach inst [$block getInsts] {
@@ -478,28 +486,81 @@ puts "route_eco: [llength $edited] cells new, resized or moved"
 # Reroute
 # Every net whose pin list changed, or that touches an edited cell, loses its wires and is routed again
 # from new guides around the others.
-set rerouted [touched_nets]
-foreach net $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc reroute {report} {
+    global eco_route_iterations
+    set rerouted [touched_nets]
+    foreach net $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "route_eco: [llength $rerouted] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1
+    set markers [route_markers $report]
+    if {$markers > 0} {
+        error "route_eco: the reroute left $markers markers in $report"
+    }
+    save_stage 7_route_eco
 }
-puts "route_eco: [llength $rerouted] nets rerouted"
-global_route -end_incremental
-set report $build_dir/reports/7_route_eco_drc.rpt
-detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1
-set markers [route_markers $report]
-if {$markers > 0} {
-    error "route_eco: the reroute left $markers markers in $report"
-}
-save_stage 7_route_eco
+reroute $build_dir/reports/7_route_eco_drc.rpt
 
 # Parasitics of the rerouted database
 read_extracted 7_route_eco
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -digits 1
+
+# Second round, on the rerouted database
+# A rerouted net can come out longer than its estimate. On the rebuilt tile the first round sized up the
+# driver of pick_reliability[442] (INVx1 to INVx2, loads spread over 76 um), and its reroute took 41.7 fF
+# of wire against 25.3 fF before, which left place2658/A at 380.9 ps (SS) against the 320 ps limit. Where
+# a level asks for it, and the extracted routes still break the signal slew bound or miss hold by the
+# margin, repair runs once more on the extracted values, and the cells that it adds or changes are
+# legalized and their nets rerouted as in the first round.
+proc slow_signal_nets {} {
+    global block eco_signal_slew
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [worst_load_slew $net] > $eco_signal_slew} {
+            incr count
+        }
+    }
+    return $count
+}
+
+if {[info exists eco_second_round] && $eco_second_round} {
+    set slow_nets [slow_signal_nets]
+    set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "route_eco: second round, %d nets over %s ps, worst hold slack %.1f ps" $slow_nets \
+        $eco_signal_slew $hold_slack]
+    if {$slow_nets > 0 || $hold_slack < $eco_hold_margin} {
+        snapshot
+        global_route -start_incremental
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $build_dir/7_route_eco.spef
+        }
+        est::set_parasitics_src placement
+        repair_design -slew_margin $eco_slew_margin
+        eco_hold_repair
+        set edited {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+                lappend edited $inst
+            }
+        }
+        legalize $edited
+        puts "route_eco: second round, [llength $edited] cells new or resized"
+        reroute $build_dir/reports/7_route_eco_second_drc.rpt
+        read_extracted 7_route_eco
+        report_worst_slack -max -digits 1
+        report_worst_slack -min -digits 1
+        report_check_types -max_slew -violators -digits 1
+    }
+}
 
 # Registers keep the primary flavor, and clock gates too but for those below.
 set swapped {}

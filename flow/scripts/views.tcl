@@ -31,40 +31,45 @@ if {[info exists ::env(CORNER)]} {
     write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $build_dir/views/${design}_$::env(CORNER).lib
 } else {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-    # The routes of a later stage reach beyond the cells and rails of an unrouted source: the routed tile's
-    # obstructions reach 54.797 um of its 54.810 um height, where its clock-tree view stopped at 53.753,
-    # while both stay within 1.04 to 135.89 um of its width. An unrouted source's abstract therefore
-    # obstructs each layer over the outline's full height, and the level above leaves room for the routed
-    # view without losing the strips beside each tile. In width each obstruction grows by two M6 pitches
-    # (0.128 um), over the routed view's 0.041 um.
-    if {!$routed} {
-        set die [[ord::get_db_block] getDieArea]
-        set unit [[ord::get_db_block] getDbUnitsPerMicron]
-        set channel [open $build_dir/views/$design.lef]
-        set lines [split [read $channel] \n]
-        close $channel
-        set inside 0
-        set widened 0
-        set out {}
-        foreach line $lines {
-            if {[regexp {^\s*OBS\s*$} $line]} {
-                set inside 1
-            } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
-                set inside 0
-            } elseif {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $line -> indent x0 x1]} {
-                set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0 - 0.128, [$die xMin] / double($unit))}] \
-                    [expr {[$die yMin] / double($unit)}] [expr {min($x1 + 0.128, [$die xMax] / double($unit))}] \
-                    [expr {[$die yMax] / double($unit)}]]
-                incr widened
+    # The abstract obstructs each layer over the outline's full height and over the core's width plus two M6
+    # pitches (0.128 um) on each side, whatever the source. Drawn from the shapes, it followed each route:
+    # the tile's clock-tree view stopped at y = 53.753 um of its 54.810 um height, where the routed tile's
+    # reached 54.797 um, and a second ECO round moved that to 54.803 um, so that every change of the tile
+    # left the top's database with an older abstract. The routed tile's shapes stay within 1.039 to
+    # 135.887 um of its width, inside the core's 1.080 to 135.864 um so widened; the whole outline as
+    # obstruction gave 67 overflow edges at the corners of the top's tile rows (record "Top, rebuild to
+    # global route on provisional tile views").
+    set die [[ord::get_db_block] getDieArea]
+    set core [[ord::get_db_block] getCoreArea]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set channel [open $build_dir/views/$design.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set inside 0
+    set widened 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $line -> indent x0 x1]} {
+            set left [expr {max([$core xMin] / double($unit) - 0.128, [$die xMin] / double($unit))}]
+            set right [expr {min([$core xMax] / double($unit) + 0.128, [$die xMax] / double($unit))}]
+            if {$x0 < $left - 1e-6 || $x1 > $right + 1e-6} {
+                error "views: an obstruction from $x0 to $x1 um reaches beyond $left to $right um"
             }
-            lappend out $line
+            set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $left [expr {[$die yMin] / double($unit)}] \
+                $right [expr {[$die yMax] / double($unit)}]]
+            incr widened
         }
-        if {!$widened} {
-            error "views: no obstruction found to widen in $build_dir/views/$design.lef"
-        }
-        set channel [open $build_dir/views/$design.lef w]
-        puts -nonewline $channel [join $out \n]
-        close $channel
-        puts "views: $widened obstructions widened to the outline's height"
+        lappend out $line
     }
+    if {!$widened} {
+        error "views: no obstruction found to widen in $build_dir/views/$design.lef"
+    }
+    set channel [open $build_dir/views/$design.lef w]
+    puts -nonewline $channel [join $out \n]
+    close $channel
+    puts "views: $widened obstructions set to the outline's height and the widened core"
 }

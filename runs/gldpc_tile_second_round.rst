@@ -1,0 +1,138 @@
+Tile, routing ECO with a second round on the extracted routes
+==============================================================
+
+The tile's routed database of the record "Tile, rebuild from an empty build
+folder with far-register leaf drivers" (``7_route``, unchanged) went through
+the routing ECO stage again with two changes (commit named in the table of
+runs): a second round of repair on the extracted routes of the first
+reroute, and hold repaired to 10 ps instead of 5 ps. Command, six threads
+beside the top's global route: ``make gldpc_tile-gds gldpc_tile-views
+NUM_CORES=6``; only the ECO stage and those after it ran.
+
+Why
+---
+
+* The last slow pin, ``place2658/A`` at 349.4 ps in sign-off (limit 320),
+  sits on ``pick_reliability[442]``, an inverter driving six loads spread
+  over 76 um. A probe of the routed database before the ECO read 370 ps
+  there on the extraction (INVx1, 25.3 fF of wire) and 280 ps on the
+  placement estimate. The ECO's signal-slew step sized the driver up to
+  INVx2, which brought the estimate under the limit, and the reroute gave
+  the net 41.7 fF of wire: 380.9 ps on the flow's extraction. A repair on
+  the estimates cannot see that; one on the extracted routes can.
+* Hold at FF was +0.6 ps, and flat timing across the levels can read hold
+  inside a block some picoseconds worse than the block alone.
+
+Stage log
+---------
+
+.. code-block:: text
+
+   route_eco: 38 registers moved to a nearer clock leaf
+   route_eco: 1 leaf drivers added for far registers
+   [INFO RSZ-0038] Inserted 10 buffers in 10 nets.            (first round, estimates)
+   [INFO RSZ-0032] Inserted 168 hold buffers.                 (10 ps margin)
+   route_eco: 220 cells new, resized or moved
+   route_eco: 457 nets rerouted
+   detailed route: 3,195 / 332 / 224 / 23 / 3 / 0 markers (16.6, 14.3, 6.3, 5.0, 0.7, 0.2 min)
+   worst slack max -37.7, min -16.2                           (extracted, before the swaps)
+   place2658/A  320.0  357.5  -37.5 (VIOLATED)
+   route_eco: second round, 1 nets over 300 ps, worst hold slack -16.2 ps
+   [INFO RSZ-0038] Inserted 3 buffers in 6 nets.
+   [INFO RSZ-0032] Inserted 159 hold buffers.                 (68 endpoints)
+   route_eco: second round, 162 cells new or resized
+   route_eco: 316 nets rerouted
+   detailed route: 2,983 / 291 / 181 / 11 / 0 markers (13.2, 14.4, 4.3, 3.8, 1.4 min)
+   worst slack max -37.8, min 9.1                             (extracted)
+   route_eco: 0 drivers of slow nets swapped to SLVT
+   route_eco: setup round 1, 470 cells swapped, worst slack 9.3 ps
+   route_eco: hold round 1, 0 swaps taken back, worst hold slack 5.6 ps
+   route_eco: 474 cells swapped to SLVT
+   7_route_eco: 6131.90 s elapsed, 14687404 kB peak
+   cells: 35908, 503 SLVT (1.4%, limit 25%)                   (final stage)
+
+The second ``global_route -start_incremental`` and detailed route in the
+same session worked as the first. The stage took 102 minutes at six threads
+(59 at eight before, with one round).
+
+The abstract's obstructions now reach y = 54.803 um where they reached
+54.797 um (the tile is 54.810 um high); the LEF is otherwise the same. The
+top's database holds the older abstract until its next build from the
+floorplan.
+
+Sign-off
+--------
+
+Two whole runs, ``signoff run signoff/gldpc_tile.toml --record -j 7``
+(signoff 1.6d, ``build/signoff/gldpc_tile``). The first ended SIGNOFF FAIL:
+electrical passed, so its pending row no longer matched a failure, and
+clocks failed on four pins. With the electrical row removed and a clocks
+row added, the second gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 63.436 ps (at most 60), u_extrinsic.lane_info_q[132]$_DFF_P_/CLK; 4 of 4642 pins over
+           fail slew/shift/TT: 63.436 ps (at most 60), u_extrinsic.lane_info_q[132]$_DFF_P_/CLK; 4 of 4642 pins over
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF OPEN gldpc_tile (not signed off): 24 passed; open: mutants, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - Before (one round, 5 ps hold margin)
+   * - Setup, func, SS / TT / FF (ps)
+     - +3.9 / +108.2 / +163.5 (rst_n to u_buffer_gate's clock-gate enable)
+     - +10.9 / +111.7 / +164.9
+   * - Hold, SS / TT / FF (ps)
+     - +16.6 / +9.3 / +5.6
+     - +6.4 / +2.4 / +0.6
+   * - Signal pins over 320 ps
+     - 0
+     - 1 (place2658/A, 349.4 ps)
+   * - Clock pins over 60 ps at TT
+     - 4 (63.4 ps)
+     - 0 (49.4 ps worst)
+   * - Port registers from their mean, clock skew (ps)
+     - 30.2, 95.6
+     - 33.6, 80.4
+   * - Cell area (utilization), cells, power, IR drop
+     - 4,719.3 um2 (66.9%), 35,908, 13.91 mW, 0.36%
+     - 4,696 um2 (66.5%), 35,590, 13.86 mW, 0.36%
+   * - Routing, DRC
+     - 0 violations, 0 (26,937 markers of rules that stock blocks break, not judged)
+     - 0, 0 (26,856 such markers)
+
+The four clock pins belong to one leaf, ``clkbuf_leaf_7_u_extrinsic.select_clk``
+(BUFx8, already SLVT, eight registers). Four of them sit about 29 um from
+the driver, and the net carries 19.5 fF of wire after the ECO's reroutes;
+the other four read 42 ps. The second round repairs signal slew and hold on
+the extracted routes but does not look at clock pins, and the far-register
+rule acts only beyond 45 um. The electrical row of the pending list is
+removed, and a clocks row names these pins. What is left is for the ECO: the
+clock-leaf step (a register over the clock slew bound moves to a nearer leaf
+or gets a copy of its driver) run again on the extracted routes of the
+second round.
+
+
+Abstract
+--------
+
+The ECO moved the top of the abstract's obstructions from y = 54.797 to
+54.803 um, and the top's database would again have held an older abstract.
+The views stage now writes the same abstract from any source: every
+obstruction spans the outline's full height (0 to 54.810 um) and the core's
+width plus two M6 pitches a side (0.952 to 135.992 um), and the stage stops
+if a routed shape reaches beyond that. This is the provisional abstract with
+which the top's global route of the record "Top, rebuild to global route on
+provisional tile views" had no overflow. ``make gldpc_tile-views`` from the
+final database: ``views: 10 obstructions set to the outline's height and the
+widened core``. The Liberty views were written again with it, one corner a
+session.
+
+Scan shift through the four chains of the final netlist passes (``make
+scan-tile``: 4 chains, 4,642 flops, 1,160 to 1,161 a chain).
