@@ -3,8 +3,7 @@ Tile, routing ECO with a second round on the extracted routes
 
 The tile's routed database of the record "Tile, rebuild from an empty build
 folder with far-register leaf drivers" (``7_route``, unchanged) went through
-the routing ECO stage again with two changes (commit named in the table of
-runs): a second round of repair on the extracted routes of the first
+the routing ECO stage again with two changes (commit 42fd47b): a second round of repair on the extracted routes of the first
 reroute, and hold repaired to 10 ps instead of 5 ps. Command, six threads
 beside the top's global route: ``make gldpc_tile-gds gldpc_tile-views
 NUM_CORES=6``; only the ECO stage and those after it ran.
