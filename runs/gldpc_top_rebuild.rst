@@ -281,3 +281,13 @@ shape. The top is being built again from synthesis on it (``make
 gldpc_tile-views``, ``make gldpc_top-tile-snapshot``, then ``make
 gldpc_top-grt TILE_VIEWS=$PWD/build/gldpc_top_tile_views NUM_CORES=12``),
 with the report order mended; its results are not in this record.
+
+On the fixed abstract (twelve threads, scripts of commit 42fd47b; tile
+views of the record "Tile, routing ECO with a second round on the extracted
+routes", tile insertion 210.0 ps at SS): placement +18.3 ps at SS (277
+fanout violations repaired with 1,693 buffers); tree +0.7 ps after repair,
+48,466 cells, 2,688 hold buffers, register arrivals 483.0 to 548.7 ps at SS
+(spread 65.7 ps, one late leaf group at 546.7 ps), port registers within
+15.5 ps of the mean, tiles -14.7 to -0.4 ps at SS and -3.6 to +7.8 ps at
+FF from the mean with their insertion. Its global route started at the end
+of this pass.
