@@ -81,9 +81,9 @@ constraints of both modes with the proof behind the shift-mode exception
 grid and placement of both levels within the timing target, the tile's
 clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
-(`make ci`, 12 steps) passed on a fresh clone of commit e99754c with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes, niced
-beside the top's flow).
+(`make ci`, 12 steps) passed on a fresh clone of commit 42fd47b with HOME
+set to an empty folder (`ci: 12 passed, 0 failed`, about 28 minutes, niced
+beside the top's flow); later commits change records and the README only.
 
 Open:
 
