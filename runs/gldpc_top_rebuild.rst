@@ -289,5 +289,28 @@ fanout violations repaired with 1,693 buffers); tree +0.7 ps after repair,
 48,466 cells, 2,688 hold buffers, register arrivals 483.0 to 548.7 ps at SS
 (spread 65.7 ps, one late leaf group at 546.7 ps), port registers within
 15.5 ps of the mean, tiles -14.7 to -0.4 ps at SS and -3.6 to +7.8 ps at
-FF from the mean with their insertion. Its global route started at the end
-of this pass.
+FF from the mean with their insertion. Its global route (82 minutes at
+twelve threads):
+
+.. code-block:: text
+
+   Total         16179839       3934792           24.32%             0 /  0 /  0
+   worst slack max -269.1
+   worst slack min -74.6                                      (before repair)
+   final | ... | -62.551 | -6634.6 | -64.7 | 2 | u_west/u_lane1/channel_rows\[242\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 751 endpoints with hold violations.
+   final | 1 | 121 | 0 | +0.1% | -0.356 | -0.356 | u_west/u_ch0_sram0/u_macro/wd_in[207]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.    (second setup repair)
+   worst slack max 0.1
+   tns max 0.0
+   cells: 49969, 528 SLVT (1.1%, limit 25%)
+   [INFO ANT-0002] Found 0 net violations.
+   6_grt: 4918.02 s elapsed, 3820108 kB peak
+
+No overflow: the corners of the tile rows, which held all 71 edges on the
+shape-drawn abstract, route on the fixed one, as on the provisional views
+of the first rebuild. Setup +0.1 ps at SS after the repairs; hold repair
+left one SRAM write-data pin at -0.36 ps and again went on for some 400
+steps on it until its cap. The database and guides are saved
+(``6_grt.odb``), for the detailed route of the next pass.

@@ -34,8 +34,10 @@ shift check now passes all 33 chains on the tree's netlist). Its global
 route (71 overflow edges at the tile rows' corners, no setup violation
 after repair) was lost to a report error after the database was saved,
 also mended (record "Top, rebuild to global route on provisional tile
-views"). The top is being built again on the tile's fixed abstract; its
-detailed route, routing ECO and sign-off are not run yet.
+views"). Built again on the tile's fixed abstract, the top went through
+global route with no overflow, setup +0.1 ps and hold -0.36 ps on one SRAM
+write-data pin after repair; its detailed route, routing ECO and sign-off
+are not run yet.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ rebuilt top's tree figures from commit 704f147.
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
-| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top on the routed tile's views 71 edges at the tile rows' corners | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
+| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top 1 short into a tile, routed against the tile's older abstract | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
@@ -95,14 +97,12 @@ Open:
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
   same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
-* the top: its rebuild on the tile's fixed abstract through global route
-  (under way at the end of this pass, twelve threads), detailed route, the
-  routing ECO for setup, hold and slew, and one whole sign-off run; flat
-  timing and the top's own checks on the rebuilt top. To watch at global
-  route: overflow at the corners of the tile rows (71 edges on the last
-  abstract, none on this shape in the first rebuild), and the hold repair,
-  which stalls on a single endpoint (an SRAM read bit in the first rebuild,
-  a scan link in the second) until its cap;
+* the top: detailed route of its rebuild on the tile's fixed abstract
+  (global route done: no overflow, setup +0.1 ps, hold -0.36 ps on one
+  pin), the routing ECO for setup, hold and slew, and one whole sign-off
+  run; flat timing and the top's own checks on the rebuilt top. The hold
+  repair on the guides stalls on a single endpoint in every rebuild until
+  its cap;
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
