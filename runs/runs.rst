@@ -270,6 +270,15 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - \-
      - 48,509 (tree), 50,161 (global route)
+   * - `Top, rebuild to global route on provisional tile views <gldpc_top_rebuild.rst>`_ (on the tile's fixed abstract)
+     - global route
+     - +18.3 placed, +0.7 tree, +0.1 global route after repair (-269.1 before)
+     - 0.0 (after repair)
+     - -0.36 after repair, one SRAM write-data pin (-74.6 before)
+     - 0
+     - \-
+     - \-
+     - 48,466 (tree), 49,969 (global route)
    * - `Tile, rebuild from an empty build folder with far-register leaf drivers <gldpc_tile_rebuild.rst>`_
      - routing ECO (three tries), GDS, sign-off (full run)
      - +10.9 (sign-off)
