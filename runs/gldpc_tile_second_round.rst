@@ -135,3 +135,30 @@ session.
 
 Scan shift through the four chains of the final netlist passes (``make
 scan-tile``: 4 chains, 4,642 flops, 1,160 to 1,161 a chain).
+
+Trial: a leaf-driver copy for slow clock pins in the second round
+-----------------------------------------------------------------
+
+A version of the ECO stage whose second round also looks at clock pins (a
+register over the clock slew bound on the extracted routes gets, with the
+other slow pins of its leaf, a copy of the leaf driver at their middle, as
+the far-register rule does) ran on the same routed database in a scratch
+build folder at eight threads. The first round repeated this record's to
+the figure (220 cells, 457 nets, -37.7 / -16.2 ps, place2658/A 357.5 ps).
+The second round found the four pins and copied their driver:
+
+.. code-block:: text
+
+   route_eco: second round, 1 nets over 300 ps, 4 clock pins over 65 ps, worst hold slack -16.2 ps
+   route_eco: eco_leaf_1 (BUFx8_ASAP7_75t_L) copies clkbuf_leaf_7_u_extrinsic.select_clk for 4 registers
+   route_eco: second round, 175 cells new or resized
+   route_eco: 343 nets rerouted
+   [INFO DRT-0199]   Number of violations = 3655.
+   [INFO DRT-0199]   Number of violations = 335.
+   [ERROR DRT-1231] Pin u_enum.odd_sum_q\[6\]$_DFF_P_/SE does not have access point
+   Error: route_eco.tcl, 602 DRT-1231
+
+The router stopped in its third iteration on a scan-enable pin of a net
+that the round had not touched. The change is not committed. The next try
+must meet this: the wires of a net whose pin loses its access point are
+destroyed and the detailed route runs again.
