@@ -91,8 +91,10 @@ Open:
 
 * the tile's last violation: 4 clock pins on one leaf at 63.4 ps at TT
   (limit 60), left by the reroutes of its ECO, whose second round repairs
-  signal slew and hold on the extracted routes but not clock pins (record
-  "Tile, routing ECO with a second round on the extracted routes");
+  signal slew and hold on the extracted routes but not clock pins; a trial
+  that copies the leaf driver for such pins stopped in detailed route on a
+  pin without access point (DRT-1231) and is not committed (record "Tile,
+  routing ECO with a second round on the extracted routes");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
