@@ -680,22 +680,90 @@ proc chain_in_database {names} {
 }
 
 # The pin that a chain's last flop drives towards the scan output port: the port itself, or the input of
-# the first of the buffers ahead of it.
+# the first of the buffers ahead of it whose nets serve only the way to the port. Placement's repair can
+# buffer the last flop's output for its functional loads and the port together; the exit then stops at
+# the shared net, since moving that buffer would move the functional loads with it. Taking the first
+# buffer regardless did so on the rebuilt top: the sign-off's equivalence found 12 rotator registers fed
+# from the wrong lane (record "Top, detailed route of the rebuild and its sign-off run").
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc chain_exit {out_port members} {
     set side $out_port
+    set exit ""
     set net [$out_port getNet]
     for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} break
+        if {$exit eq "" && [net_loads $net] > 1} {
+            set exit $side
+        }
         set inst [$driver getInst]
         if {[dict exists $members [$inst getName]]} {
-            return $side
+            return [expr {$exit eq "" ? $side : $exit}]
         }
         if {![string match BUF* [[$inst getMaster] getName]]} break
         set side [$inst findITerm A]
         set net [$side getNet]
     }
     error "cts: [$out_port getName] is not driven from the flops of its chain through buffers"
+}
+
+# The source of every input pin and output port but the scan inputs: its net's driver, traced back through
+# buffers to the first other cell or port, and whether one of the chains' exits lies on that way. The
+# reorder may change the source of a buffer's input or of a scan output port through an exit, and no other.
+proc source_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc trace_source {net exits} {
+    set through 0
+    for {set hops 0} {$hops < 50} {incr hops} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return [list [$net getName] $through]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [list [source_key $driver] $through]
+        }
+        set input [$inst findITerm A]
+        if {[dict exists $exits [source_key $input]]} {
+            set through 1
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return [list [source_key $input] $through]
+        }
+    }
+    error "cts: more than 50 buffers in a row ahead of [$net getName]"
+}
+
+proc functional_sources {exits} {
+    global block
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set kind [expr {[string match BUF* [[$inst getMaster] getName]] ? "buffer" : "cell"}]
+            dict set sources [source_key $iterm] [concat [trace_source $net $exits] $kind]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        dict set sources port:[$bterm getName] [concat [trace_source $net $exits] port]
+    }
+    return $sources
 }
 
 proc branch_changes {insts} {
@@ -716,6 +784,9 @@ lassign [read_chains $chain_file] chain_head chains
 set before 0
 set after 0
 set rewritten {}
+set sources_before [functional_sources {}]
+set exits [dict create]
+set out_ports [dict create]
 foreach chain $chains {
     if {[dict get $chain block] eq "" || [llength [dict get $chain flops]] < 2} {
         lappend rewritten $chain
@@ -740,6 +811,12 @@ foreach chain $chains {
         dict set members [$inst getName] 1
     }
     set exit [chain_exit [$block findBTerm $out_name] $members]
+    dict set out_ports port:$out_name 1
+    if {[string match *dbBTerm $exit]} {
+        dict set exits port:[$exit getName] 1
+    } else {
+        dict set exits [source_key $exit] 1
+    }
     set ordered [order_by_branch $insts]
     foreach inst $insts {
         [$inst findITerm SI] disconnect
@@ -790,6 +867,23 @@ foreach chain $rewritten {
 close $stream
 file rename -force $chain_file.tmp $chain_file
 puts "cts: scan links between leaf nets $before before the reorder, $after after it"
+# Every pin keeps its source, but for the scan inputs, the pins of the link buffers that were removed, and
+# the buffers' inputs and scan output ports that the chains' exits feed.
+set sources_after [functional_sources $exits]
+set changed 0
+dict for {pin source} $sources_before {
+    if {[dict exists $exits $pin] || ![dict exists $sources_after $pin]} continue
+    lassign [dict get $sources_after $pin] after through kind
+    if {$through && ($kind eq "buffer" || [dict exists $out_ports $pin])} continue
+    if {$after ne [lindex $source 0]} {
+        puts "cts: the reorder moved $pin from [lindex $source 0] to $after"
+        incr changed
+    }
+}
+if {$changed} {
+    error "cts: the scan reorder changed the source of $changed functional pins"
+}
+puts "cts: the reorder left the source of [dict size $sources_after] functional pins as it was"
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[string match "$scan_in_port\\\[*" [$bterm getName]] && ($net eq "NULL" || ![llength [$net getITerms]])} {
