@@ -162,3 +162,49 @@ The router stopped in its third iteration on a scan-enable pin of a net
 that the round had not touched. The change is not committed. The next try
 must meet this: the wires of a net whose pin loses its access point are
 destroyed and the detailed route runs again.
+
+Second trial: the same, with the router run again after DRT-1231
+----------------------------------------------------------------
+
+The stage of the first trial with one addition: when the detailed route
+stops with DRT-1231, the nets of the pins that its messages name lose their
+wires and the router runs again in the same session, up to three times
+(``make gldpc_tile-gds gldpc_tile-views NUM_CORES=6``, on the committed
+routed database in the tile's build folder, not committed). The first round
+gave the same figures again (220 cells, 457 nets, -37.7 / -16.2 ps on the
+extracted routes of the reroute), and the second round stopped at the same
+pin in its third router iteration. The retry then ran, and stalled:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_enum.odd_sum_q\[6\]$_DFF_P_/SE does not have access point
+   route_eco: net3730 loses its wires after DRT-1231 on u_enum.odd_sum_q\[6\]$_DFF_P_/SE
+   [INFO DRT-0199]   Number of violations = 3935.
+   [INFO DRT-0199]   Number of violations = 626.
+   [INFO DRT-0199]   Number of violations = 507.
+   [INFO DRT-0199]   Number of violations = 292.
+   [INFO DRT-0199]   Number of violations = 286.
+   ... (the same count in each of the sixteen iterations after)
+   Error: route_eco.tcl, 641 route_eco: the reroute left 286 markers in build/gldpc_tile/reports/7_route_eco_second_drc.rpt
+   7_route_eco: 9160.86 s elapsed, 15059736 kB peak
+
+The 286 markers (86 shorts, 114 end-of-line keep-outs, 33 metal spacings,
+22 end-of-line spacings, 15 cut spacings, 14 rechecks, 2 cut shorts) lie all
+over the tile, from x = 17 to 106 um, not around the new leaf driver, and no
+iteration after the fifth changed their count. A router that stopped with an
+error is therefore not run again in the same session: the next version must
+save the database with its guides and run the retry in a session of its own.
+The tile's committed databases were put back from a copy; the stage's script
+stays as committed.
+
+What it decided
+^^^^^^^^^^^^^^^
+
+* The second round's clock-pin step works as far as the reroute: it finds
+  the four pins and copies their leaf driver.
+* Of those four registers, lane_info_q[132] and corrected_flag_q[21] came to
+  clkbuf_leaf_7_u_extrinsic.select_clk from the first round's clock-leaf
+  step (20 registers on the leaf before the ECO, 8 after: 14 left for nearer
+  leaves and 2 joined, both about 29 um from the driver). A probe of the routed database
+  and the ECO's database shows it. The first round's move rule is one cause
+  of the slow pins that it leaves.
