@@ -297,3 +297,12 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 (routing, DRC and LVS pass)
      - 4,719 (66.9%)
      - 35,908
+   * - `Top, detailed route of the rebuild and its sign-off run <gldpc_top_route3.rst>`_
+     - detailed route, GDS, sign-off without the routing ECO (netlist found wrong)
+     - \-18.5 (sign-off, 3 endpoints)
+     - \-20.7
+     - \-11.1 (sign-off, FF, 8 endpoints)
+     - 0 (its global route)
+     - 0 router markers; LVS clean
+     - \-
+     - 49,995

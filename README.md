@@ -18,56 +18,47 @@ gate-level simulation and equivalence; its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv). Open on the pending list: 4 clock
 pins at 63.4 ps against the 60 ps slew limit at TT, on one leaf, and the
 mutant score (record "Tile, routing ECO with a second round on the extracted routes").
-The top was routed, streamed out and run through sign-off on its first
-pass (record "Top, first sign-off runs on the routed top"): setup -44.3 ps,
-hold -25.3 ps, 133 slew pins, one LVS short from an old tile abstract, and
-the RTL comparison failing on the 32 tile scan inputs. The causes are now
-taken upstream: placement buffers scan_mode and bounds fanout, the scan
-stitch keeps the tiles' scan inputs on their ports, the tile's abstract is
-one fixed shape that no routing change moves, and the shift-mode removal
-check on the reset synchronizer's clear is cut with a proof. Building the
-top again on the routed tile's views found two faults in its clock-tree
-stage, both mended: the tiles' clock pins sat 48 ps before to 69 ps after
-the register mean (now 8 to 16 ps before it at SS, within 8 ps at FF), and
-the scan reorder had closed the 32 chains through the tiles into loops (the
-shift check now passes all 33 chains on the tree's netlist). Its global
-route (71 overflow edges at the tile rows' corners, no setup violation
-after repair) was lost to a report error after the database was saved,
-also mended (record "Top, rebuild to global route on provisional tile
-views"). Built again on the tile's fixed abstract, the top went through
-global route with no overflow, setup +0.1 ps and hold -0.36 ps on one SRAM
-write-data pin after repair; its detailed route, routing ECO and sign-off
-are not run yet.
+The top was rebuilt on the tile's fixed abstract and routed in detail with
+no router marker (record "Top, detailed route of the rebuild and its
+sign-off run"). Its sign-off run without a routing ECO found the netlist
+functionally wrong: the tree stage's scan reorder had moved three
+functional loads with the buffer at a chain's exit, which the equivalence
+check (12 registers) and the gate-level runs (9 of 18) caught. The reorder
+is mended and the tree stage now checks that no functional pin changes its
+source; the RTL comparison of the tiles' scan inputs, open since the first
+routed top, passes. The top is being built again from its tree; its
+detailed route, routing ECO and sign-off are not run yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
-figures come from the scripts of commit 42fd47b, the top's routed figures
-from those of commit 687bc9d (commit a36d909 up to global route), and the
-rebuilt top's tree figures from commit 704f147.
+figures come from the scripts of commit 42fd47b, the first top's routed
+figures from those of commit 687bc9d (commit a36d909 up to global route),
+and the rebuilt top's routed figures from commit 42fd47b (its tree stage
+mended afterwards in commit df27301).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
 | Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 35,908 routed (TEST_PATTERNS = 16) | Tile, second pass to global route; Tile, routing ECO with a second round on the extracted routes |
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route; rebuilt with the fanout bound: 44,146 placed, 48,597 after its tree | Top, first synthesis; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
-| Engine cells | about 225,000 | 308,451 placed (+37%), 336,048 routed (+49%), open | check_targets on the routed levels: top 51,416 + 8 x tile 35,579 |
+| Engine cells | about 225,000 | 308,451 placed (+37%), 337,259 routed (+49.9%), open | check_targets on the routed levels: top 49,995 + 8 x tile 35,908 (Top, detailed route of the rebuild and its sign-off run) |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps (rebuilt top +13.9 ps) | Tile, second pass to global route; Top, SRAM stacks centered on the spine; Top, rebuild to global route on provisional tile views |
-| Setup after routing, sign-off at SS | met | tile +3.9 ps (TT +108.2, FF +163.5); top -44.3 ps at SS in sign-off's timing (TT +165.6 ps), no ECO yet | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
-| Hold, sign-off at FF, 8 ps | met | tile +5.6 ps at FF, +9.3 TT, +16.6 SS; top -8.6 ps SS and -8.9 ps TT in sign-off's timing, -25.3 ps FF in the flow's and flat timing, at an SRAM's write data | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
+| Setup after routing, sign-off at SS | met | tile +3.9 ps (TT +108.2, FF +163.5); rebuilt top -18.5 ps on 3 endpoints before its routing ECO, on a netlist found wrong (first top -44.3 ps) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
+| Hold, sign-off at FF, 8 ps | met | tile +5.6 ps at FF, +9.3 TT, +16.6 SS; rebuilt top -11.1 ps at FF on 8 endpoints before its routing ECO, the other corners met (first top -25.3 ps) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
 | Port registers from their mean clock arrival | within 47.1 ps | tile 30.2 ps; top 27.6 ps slow, 21.0 ps fast after its tree; rebuilt top 28.3 ps slow, 39.6 ps fast after its tree (the chains' last flops now count, as they drive the scan output ports) | Tile, routing ECO with a second round on the extracted routes; Top, clock trunk against the global route; Top, rebuild to global route on provisional tile views |
 | Clock pin slew at TT | at most 60 ps | tile 63.4 ps on 4 of 4,642 pins, open and pending (49.4 ps worst before the ECO's second round) | Tile, routing ECO with a second round on the extracted routes |
-| Signal slew | at most 320 ps | tile none over at any corner (1 pin at 349.4 ps before the ECO's second round) | Tile, routing ECO with a second round on the extracted routes |
+| Signal slew | at most 320 ps | tile none over at any corner (1 pin at 349.4 ps before the ECO's second round); rebuilt top 55 pins at SS, 4 at TT, 3 at FF before its routing ECO, worst 375.5 ps | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | SLVT share | at most 25% a level | tile 1.4% (503 of 35,908); top 0.4% after global route | Tile, routing ECO with a second round on the extracted routes; Top, trunk nodes kept off the SRAM columns |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
-| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers |
-| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); top 1 short into a tile, routed against the tile's older abstract | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
+| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers, also on the rebuild (3 h 10 min at eight threads) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers; Top, detailed route of the rebuild and its sign-off run |
+| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of the first pass and on the rebuilt top's tree netlist with the routed tile's | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top; Top, rebuild to global route on provisional tile views |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
@@ -93,18 +84,21 @@ Open:
   (limit 60), left by the reroutes of its ECO, whose second round repairs
   signal slew and hold on the extracted routes but not clock pins; a trial
   that copies the leaf driver for such pins stopped in detailed route on a
-  pin without access point (DRT-1231) and is not committed (record "Tile,
-  routing ECO with a second round on the extracted routes");
+  pin without access point (DRT-1231), and a second trial that ran the
+  router again in the same session stalled at 286 markers; neither is
+  committed (record "Tile, routing ECO with a second round on the extracted
+  routes");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
   same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
-* the top: detailed route of its rebuild on the tile's fixed abstract
-  (global route done: no overflow, setup +0.1 ps, hold -0.36 ps on one
-  pin), the routing ECO for setup, hold and slew, and one whole sign-off
-  run; flat timing and the top's own checks on the rebuilt top. The hold
-  repair on the guides stalls on a single endpoint in every rebuild until
-  its cap;
+* the top: its rebuild from the tree stage with the mended scan reorder
+  (tree setup +0.7 ps after repair; global route running when this was
+  written), detailed route (3 h 10 min at eight threads on the last
+  rebuild), the routing ECO for setup, hold and slew, and one whole
+  sign-off run; flat timing and the top's own checks on the rebuilt top.
+  The hold repair on the guides stalls on a single endpoint in every
+  rebuild until its cap;
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
