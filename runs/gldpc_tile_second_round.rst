@@ -208,3 +208,26 @@ What it decided
   leaves and 2 joined, both about 29 um from the driver). A probe of the routed database
   and the ECO's database shows it. The first round's move rule is one cause
   of the slow pins that it leaves.
+
+Third try: a stronger leaf driver in the second round
+-----------------------------------------------------
+
+A probe on the tile's final database at TT, with the sign-off's extracted
+parasitics, resized the leaf driver of the four slow pins in place (wires
+unchanged) and read the worst slew over its eight registers:
+
+.. code-block:: text
+
+   probe: driver BUFx8_ASAP7_75t_SL       worst clock pin slew 63.4 ps
+   BUFx10_ASAP7_75t_SL                    60.8 ps
+   BUFx12_ASAP7_75t_SL                    59.9 ps
+   BUFx12f_ASAP7_75t_SL                   58.9 ps
+   BUFx16f_ASAP7_75t_SL                   57.8 ps
+
+The second round now gives the leaf driver of each clock pin over the bound
+the SLVT cell of the same kind with at least twice its drive (BUFx16f here)
+instead of a copy, so that no new cell stands beside the registers; the
+resized driver is legalized and its nets rerouted with the round's other
+edits. The ECO run with it (``make gldpc_tile-gds gldpc_tile-views
+NUM_CORES=6``) started at the landing of this record; its result belongs to
+the next one.

@@ -86,8 +86,10 @@ Open:
   that copies the leaf driver for such pins stopped in detailed route on a
   pin without access point (DRT-1231), and a second trial that ran the
   router again in the same session stalled at 286 markers; neither is
-  committed (record "Tile, routing ECO with a second round on the extracted
-  routes");
+  committed. The second round now sizes such a leaf driver up instead
+  (57.8 ps at TT in a probe on the final database); its ECO run had not
+  ended at this writing (record "Tile, routing ECO with a second round on
+  the extracted routes");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
