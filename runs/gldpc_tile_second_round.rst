@@ -214,15 +214,23 @@ Third try: a stronger leaf driver in the second round
 
 A probe on the tile's final database at TT, with the sign-off's extracted
 parasitics, resized the leaf driver of the four slow pins in place (wires
-unchanged) and read the worst slew over its eight registers:
+unchanged) and read the worst slew over its eight registers (figures rounded from the probe's output):
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   probe: driver BUFx8_ASAP7_75t_SL       worst clock pin slew 63.4 ps
-   BUFx10_ASAP7_75t_SL                    60.8 ps
-   BUFx12_ASAP7_75t_SL                    59.9 ps
-   BUFx12f_ASAP7_75t_SL                   58.9 ps
-   BUFx16f_ASAP7_75t_SL                   57.8 ps
+   * - Leaf driver
+     - Worst clock pin slew at TT (ps)
+   * - BUFx8_ASAP7_75t_SL (as routed)
+     - 63.4
+   * - BUFx10_ASAP7_75t_SL
+     - 60.8
+   * - BUFx12_ASAP7_75t_SL
+     - 59.9
+   * - BUFx12f_ASAP7_75t_SL
+     - 58.9
+   * - BUFx16f_ASAP7_75t_SL
+     - 57.8
 
 The second round now gives the leaf driver of each clock pin over the bound
 the SLVT cell of the same kind with at least twice its drive (BUFx16f here)
