@@ -89,8 +89,22 @@ files:
    FAIL  macros       11 of 12 items passed, 5755 s
            fail pending/lef/gldpc_tile: nothing fails under the pending row gldpc_top:macros:lef/gldpc_tile: remove the row
 
+   PASS  exceptions   3 of 3 items passed, 6706 s
+   PASS  constrained  19 of 19 items passed, 6707 s
+   FAIL  clocks       11 of 16 items passed, 6707 s
+           fail port_skew/func/SS/clk: 0.063438 ns (at most 0.04705), u_packer/in_data_q[121]$_DFF_P_/CLK at 0.5432,
+                mean 0.4798; 130 of 206 port registers over
+           fail slew/func/TT: 241.47 ps (at most 60), u_west/u_lane1/channel_rows[116]$_DFF_P_/CLK; 282 of 8755 pins over
+           fail port_skew/func/TT/clk: 0.059152 ns ...; fail port_skew/func/FF/clk: 0.055889 ns ...
+   PASS  sdc          21 of 21 items passed, 6708 s
+   PASS  crossings    7 of 7 items passed, 6810 s
+
 The lines above are those printed up to the landing of this record; the run
-went on with its remaining checks. Against the first routed top (record
+went on with its remaining checks. The clocks check is new at the top (the
+first routed top's run never reached it): the routed leaf wires give 282
+clock pins over the slew limit at TT and put the port registers up to
+63.4 ps from their mean, where the tree stage's estimate had them within
+15.5 ps. Its row is added to the pending list. Against the first routed top (record
 "Top, first sign-off runs on the routed top"), before any routing ECO:
 setup -18.5 ps on 3 endpoints (was -44.3 ps on 20), hold -11.1 ps at FF on
 8 (was -25.3 ps), 55 slew pins at SS, 4 at TT and 3 at FF (was 133, 70 and
@@ -169,12 +183,13 @@ NUM_CORES=8`` on commit df27301 (775 s for the tree stage):
 The tree is the same as before (the same arrivals, tiles -14.7 to -0.4 ps
 at SS from the mean), and setup after repair is again +0.7 ps.
 
-Its global route (same command) reported 36 overflow edges after its first
-routing, against none on the earlier tree, most of them on M4 (31, at most
-one track over on an edge); it then went into its repairs, with -295.5 ps
-setup and -65.7 ps hold before them and 815 hold endpoints. The stage had
-not ended when this record was written: its result, the congestion map and
-the next detailed route belong to the next record.
+Its global route (same command, 4,384 s at eight threads) left 36 overflow
+edges, against none on the earlier tree, most of them on M4 (31, at most
+one track over on an edge). Before its repairs -295.5 ps setup and -65.7 ps
+hold with 815 hold endpoints; after them setup +0.8 ps at SS, and hold
+repair stopped at its cap with u_out_buffer/slot0[84]/SI at -7.7 ps (RSZ-0064);
+49,850 cells, 327 SLVT (0.7%), no antenna violation. The overflow and the
+congestion map are to be read before its detailed route.
 
 What it decided
 ---------------
@@ -183,6 +198,9 @@ What it decided
   differs from the RTL in three functional pins.
 * The tree stage checks its own scan reorder; the equivalence check on the
   tree database is the quick way to confirm a tree stage (44 to 81 s).
-* Physically the rebuild is close: before any routing ECO it misses setup
-  by 18.5 ps on 3 endpoints, hold by 11.1 ps on 8, and signal slew on 55
-  pins, with no router marker and a clean LVS.
+* Physically the rebuild is close in data timing: before any routing ECO it
+  misses setup by 18.5 ps on 3 endpoints, hold by 11.1 ps on 8, and signal
+  slew on 55 pins, with no router marker and a clean LVS. Its clocks are
+  not: the leaf wires as routed break the clock slew limit on 282 pins and
+  the port-register bound by 16 ps, which the routing ECO's leaf moves and
+  the tree stage's estimate of leaf wires must answer.
