@@ -95,10 +95,12 @@ Open:
   sign-off bench may not make (a pending row starting with 'tool:'; the
   same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
 * the top: its rebuild from the tree stage with the mended scan reorder
-  (tree setup +0.7 ps after repair; global route running when this was
-  written), detailed route (3 h 10 min at eight threads on the last
+  (tree setup +0.7 ps after repair; global route 36 overflow edges, setup
+  +0.8 ps), detailed route (3 h 10 min at eight threads on the last
   rebuild), the routing ECO for setup, hold and slew, and one whole
-  sign-off run; flat timing and the top's own checks on the rebuilt top.
+  sign-off run. Its clocks as routed break the limits (282 clock pins over
+  60 ps at TT, port registers up to 63.4 ps from their mean against 47.05
+  on the last rebuild); flat timing and the top's own checks on the rebuilt top.
   The hold repair on the guides stalls on a single endpoint in every
   rebuild until its cap;
 * `make signoff` end to end from a clean checkout, which takes the tile and
