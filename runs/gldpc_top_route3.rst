@@ -191,6 +191,21 @@ repair stopped at its cap with u_out_buffer/slot0[84]/SI at -7.7 ps (RSZ-0064);
 49,850 cells, 327 SLVT (0.7%), no antenna violation. The overflow and the
 congestion map are to be read before its detailed route.
 
+Slow clock pins by leaf
+-----------------------
+
+A probe of the final database at TT with its extracted parasitics grouped the
+clock pins over 60 ps by leaf net: 38 leaf nets. The worst are leaves of the
+tree builder under clock gates, each a BUFx8 with 11 to 20 registers whose
+farthest register lies 45 to 129 um from the driver (the tree stage asks for
+clusters of at most 40 um), led by u_east/hd_clk (leaf 11: 20 of 20 pins
+slow, 227.7 ps, 128.8 um; leaf 8: 214.9 ps, 118.3 um) and
+u_west/u_lane1/read_clk (leaf 0: 241.5 ps on 2 of 20 pins, 66.3 um); the
+trunk taps' own leaves (BUFx12) reach 60 to 103 um with up to 138.1 ps.
+The top's routing ECO has the clock-leaf move but no far-register reach
+(eco_clock_reach, 45 um on the tile), and the tree stage does not check
+the leaves' extent after legalization.
+
 What it decided
 ---------------
 
