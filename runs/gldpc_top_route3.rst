@@ -99,8 +99,21 @@ files:
    PASS  sdc          21 of 21 items passed, 6708 s
    PASS  crossings    7 of 7 items passed, 6810 s
 
-The lines above are those printed up to the landing of this record; the run
-went on with its remaining checks. The clocks check is new at the top (the
+   PASS  routing      6 of 6 items passed, 8758 s
+   PASS  drc          3 of 3 items passed, 10487 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail gldpc_tile: build/signoff/gldpc_tile/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gldpc_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, macros, power, ir, lvs, clocks;
+        open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power and IR checks ended in an error, not a figure: both run the
+workload on the final netlist first, and it fails there ("the workload
+test=workload fails on the final netlist", report.json). DRC passes on the
+merged GDS; the whole run took 2 h 55 min at six cores. The run's figures
+are in runs/signoff.csv (setup -18.5 ps, hold -11.1 ps, 2,246,790 um of wire,
+48,497 timed endpoints). The clocks check is new at the top (the
 first routed top's run never reached it): the routed leaf wires give 282
 clock pins over the slew limit at TT and put the port registers up to
 63.4 ps from their mean, where the tree stage's estimate had them within
