@@ -239,3 +239,23 @@ resized driver is legalized and its nets rerouted with the round's other
 edits. The ECO run with it (``make gldpc_tile-gds gldpc_tile-views
 NUM_CORES=6``) started at the landing of this record; its result belongs to
 the next one.
+
+Result of the third try: the run (6,615 s at six threads) repeated the first
+round's figures, and the second round resized the leaf driver
+(clkbuf_leaf_7_u_extrinsic.select_clk from BUFx8_ASAP7_75t_L to
+BUFx16f_ASAP7_75t_SL, 164 cells new or resized, 320 nets rerouted); its
+detailed route then stopped as in the first trial:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3278.
+   [INFO DRT-0199]   Number of violations = 320.
+   [ERROR DRT-1231] Pin u_enum.odd_sum_q\[6\]$_DFF_P_/SE does not have access point
+   Error: route_eco.tcl, 599 DRT-1231
+
+All three trials stop on the same scan-enable pin, with a copy of the leaf
+driver or a resized one, while the committed second round (no clock-pin
+step) routes clean; the pin's neighbourhood, near that leaf driver, is the
+next thing to read. The second-round change is taken back out of the stage,
+so that the committed flow again gives the committed tile; the tile's
+databases were put back from the copy.

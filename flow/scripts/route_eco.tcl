@@ -519,17 +519,6 @@ report_check_types -max_slew -violators -digits 1
 # a level asks for it, and the extracted routes still break the signal slew bound or miss hold by the
 # margin, repair runs once more on the extracted values, and the cells that it adds or changes are
 # legalized and their nets rerouted as in the first round.
-proc slow_clock_pins {} {
-    global block eco_clock_slew
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[is_register $inst] && [pin_slew [$inst findITerm CLK]] > $eco_clock_slew} {
-            lappend pins [$inst findITerm CLK]
-        }
-    }
-    return $pins
-}
-
 proc slow_signal_nets {} {
     global block eco_signal_slew
     set count 0
@@ -543,37 +532,12 @@ proc slow_signal_nets {} {
 
 if {[info exists eco_second_round] && $eco_second_round} {
     set slow_nets [slow_signal_nets]
-    set slow_clocks [slow_clock_pins]
     set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-    puts [format "route_eco: second round, %d nets over %s ps, %d clock pins over %s ps, worst hold slack %.1f ps" \
-        $slow_nets $eco_signal_slew [llength $slow_clocks] $eco_clock_slew $hold_slack]
-    if {$slow_nets > 0 || [llength $slow_clocks] || $hold_slack < $eco_hold_margin} {
+    puts [format "route_eco: second round, %d nets over %s ps, worst hold slack %.1f ps" $slow_nets \
+        $eco_signal_slew $hold_slack]
+    if {$slow_nets > 0 || $hold_slack < $eco_hold_margin} {
         snapshot
         global_route -start_incremental
-        # Clock pins still over the bound on the extracted routes get a stronger leaf driver: the SLVT cell
-        # of the same kind with at least twice the drive. On the tile, the first round's reroutes left four
-        # registers about 29 um from their leaf driver, a BUFx8, at 63.4 ps (TT, limit 60); resized in place
-        # on the final database, BUFx12f_SL gave 58.9 ps and BUFx16f_SL 57.8 ps there. A copy of the driver
-        # beside them, the far-register remedy, made the router stop with DRT-1231 on a neighbour's pin (record
-        # "Tile, routing ECO with a second round on the extracted routes", sections "Trial" and "Second trial").
-        set drivers {}
-        foreach iterm $slow_clocks {
-            set own [driver_of [$iterm getNet]]
-            if {$own ne "NULL" && [regexp {^BUF} [[$own getMaster] getName]] && $own ni $drivers} {
-                lappend drivers $own
-            }
-        }
-        foreach own $drivers {
-            set master [[$own getMaster] getName]
-            set bigger [stronger [regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L]]
-            if {$bigger eq ""} continue
-            set twin [string range $bigger 0 end-1]SL
-            if {[[ord::get_db] findMaster $twin] eq "NULL"} {
-                set twin $bigger
-            }
-            replace_cell [$own getName] $twin
-            puts "route_eco: second round, leaf driver [$own getName] from $master to $twin for slow clock pins"
-        }
         estimate_parasitics -placement
         foreach corner $corners {
             read_spef -corner $corner $build_dir/7_route_eco.spef
