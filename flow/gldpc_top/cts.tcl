@@ -209,10 +209,149 @@ clock_tree_synthesis -clk_nets [join $tree_roots] -root_buf $cts_root_buffer -bu
     -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels -no_insertion_delay -repair_clock_nets
 set_wire_rc -clock -layer M5
 
+# Leaf extent
+# The tree builder's leaves do not keep to the cluster diameter: on the rebuilt top (5_cts of df27301) the
+# leaf nets below u_east/hd_clk held 20 registers in a row up to 199 um wide, and some leaves of the taps'
+# trees held a tight group of registers 62 to 103 um from their driver. Routed, their far pins read up to
+# 241.5 ps at TT against the 60 ps limit (record "Top, detailed route of the rebuild and its sign-off run").
+# Each leaf's registers are therefore cut in halves across their longer side until every group fits the
+# cluster diameter (width plus height). The first group keeps the driver, which moves to its middle when
+# the net drives nothing else; every other group, and a group far from a driver that also feeds buffers,
+# gets a copy of the driver at its middle, fed from the driver's own input net, so that the depth of the
+# tree stays as it was. Legalization follows below.
+proc split_group {group limit} {
+    set xs {}
+    set ys {}
+    foreach item $group {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 || $width + $height <= $limit} {
+        return [list $group]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_group [lrange $sorted $half end] $limit]]
+}
+
+proc group_middle {group} {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    # Only a middle on a macro itself moves to a free spot. free_point moves sideways out of the halo too,
+    # which took the drivers of register rows along a tile's edge up to 75 um along that edge.
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return [free_point $x $y]
+        }
+    }
+    return [list $x $y]
+}
+
+set leaf_copies 0
+set leaf_moves 0
+set leaf_nets 0
+set tree_buffers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || $inst in $trunk_buffers} continue
+    lappend tree_buffers [list $net $driver]
+}
+foreach item $tree_buffers {
+    lassign $item net driver
+    set inst [$driver getInst]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[is_register [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers [list $iterm {*}[lmap value [pin_center $iterm] {um $value}]]
+        } else {
+            incr others
+        }
+    }
+    if {![llength $registers]} continue
+    incr leaf_nets
+    lassign [lmap value [pin_center $driver] {um $value}] driver_x driver_y
+    set keep [expr {!$others}]
+    foreach group [split_group $registers $cts_cluster_diameter] {
+        lassign [group_middle $group] x y
+        if {$keep} {
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus PLACED
+            set keep 0
+            incr leaf_moves
+            continue
+        }
+        if {$others && abs($x - $driver_x) + abs($y - $driver_y) <= $cts_cluster_diameter / 2.0} continue
+        set name [$inst getName]_leaf_$leaf_copies
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $output
+        foreach register $group {
+            [lindex $register 0] disconnect
+            [lindex $register 0] connect $output
+        }
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        incr leaf_copies
+    }
+}
+puts "cts: $leaf_nets leaf nets, $leaf_moves leaf drivers moved to their registers, $leaf_copies copies for far groups"
+
+# Leaf figures after legalization: the widest register group on one clock net (width plus height) and the
+# register farthest from its net's driver (Manhattan), both in um
+proc report_leaf_extent {tag} {
+    global block
+    set widest {0 ""}
+    set farthest {0 ""}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [pin_center $driver] dx dy
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![is_register [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+            set far [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+            if {$far > [lindex $farthest 0]} {
+                set farthest [list $far [$net getName]]
+            }
+        }
+        if {![llength $xs]} continue
+        set size [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$size > [lindex $widest 0]} {
+            set widest [list $size [$net getName]]
+        }
+    }
+    puts [format "cts: %s leaf extent: widest register group %.1f um (%s), farthest register %.1f um from its driver (%s)" \
+        $tag {*}$widest {*}$farthest]
+}
+
 # The trunk buffers, the moved clock gates and the tree builder's buffers stand where they were put, on top
 # of other cells, and are legalized before any arrival is measured. Legalized only at the end of the stage,
 # a clock gate moved far enough to make its whole branch 40 to 70 ps late after it had been leveled.
 detailed_placement
+report_leaf_extent legalized
 
 read_built_sdc
 set_max_transition $clock_max_slew -clock_path [all_clocks]
@@ -983,6 +1122,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before_hold}] cells added by hold repair"
 detailed_placement
 check_placement -verbose
+report_leaf_extent final
 
 save_stage 5_cts
 

@@ -155,3 +155,7 @@ set eco_signal_slew 300
 set eco_repair_design 1
 set eco_slew_margin 10
 set eco_route_iterations 20
+# Registers farther than this (um) from every leaf driver of their clock gate get a leaf driver of their
+# own, as in the tile: the first routed rebuild had clock pins 52 to 129 um from their leaf drivers at up
+# to 241.5 ps (TT, limit 60), record "Top, detailed route of the rebuild and its sign-off run".
+set eco_clock_reach 45

@@ -238,6 +238,7 @@ proc clock_leaves {} {
 }
 set leaves [clock_leaves]
 set leaf_nets {}
+set gained {}
 set count 0
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
@@ -260,6 +261,9 @@ foreach inst [$block getInsts] {
     set target [[output_of $nearest] getNet]
     $iterm disconnect
     $iterm connect $target
+    if {$nearest ni $gained} {
+        lappend gained $nearest
+    }
     foreach changed [list $net $target] {
         if {$changed ni $leaf_nets} {
             lappend leaf_nets $changed
@@ -273,11 +277,30 @@ foreach net $leaf_nets {
     set leaf_nets [lsearch -all -inline -not -exact $leaf_nets $net]
     lappend leaf_nets [[$driver findITerm A] getNet]
     puts "route_eco: [$driver getName] has no load left and is removed"
+    set gained [lsearch -all -inline -not -exact $gained $driver]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
 }
+# A leaf that takes registers gets the cell of the same kind with at least twice the drive. Its wire to the
+# moved registers is known only once it is routed: on the tile, two registers that this step moved to a
+# BUFx8 leaf 29 um away read 63.4 ps there after the ECO (TT, limit 60), with two of its own; resized in
+# place on the final database, BUFx16f gave 57.8 ps (record "Tile, routing ECO with a second round on the
+# extracted routes", section "Third try"). Done in the second round instead, the resize made the reroute
+# stop with DRT-1231 on an untouched neighbour's pin.
+set resized {}
+foreach driver $gained {
+    set master [[$driver getMaster] getName]
+    set bigger [stronger $master]
+    if {$bigger eq ""} continue
+    replace_cell [$driver getName] $bigger
+    lappend resized $driver
+    puts "route_eco: [$driver getName] takes moved registers, from $master to $bigger"
+}
+if {[llength $resized]} {
+    legalize $resized
+}
 estimate $leaf_nets
-puts "route_eco: $count registers moved to a nearer clock leaf"
+puts "route_eco: $count registers moved to a nearer clock leaf, [llength $resized] of their leaf drivers sized up"
 
 # Far registers
 # Where a level gives a reach (eco_clock_reach, um), a register farther than that from every leaf driver of
