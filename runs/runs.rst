@@ -306,3 +306,21 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 router markers; LVS clean
      - \-
      - 49,995
+   * - `Top, tree leaves cut to the cluster diameter <gldpc_top_leaf_extent.rst>`_
+     - global route (detailed route started)
+     - +0.1 (global route)
+     - 0
+     - \-98.0 (global route, repair stalled)
+     - 0
+     - \-
+     - \-
+     - 50,815
+   * - `Tile, leaf drivers sized up in the first round <gldpc_tile_leaf_resize.rst>`_
+     - routing ECO (two rounds), GDS, sign-off (full run)
+     - +2.9 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 4,736 (67.1%)
+     - 36,115

@@ -84,7 +84,11 @@ set eco_route_iterations 20
 # one (record "Tile, rebuild from an empty build folder with far-register leaf drivers").
 set eco_repair_design 1
 set eco_slew_margin 10
-set eco_clock_reach 45
+# With stronger drivers on the leaves that take moved registers, the ECO of commit 59b1c97 still left 3 clock
+# pins at 60.8 ps (TT, limit 60), registers 28 to 33 um from their leaf's BUFx16f_SL: the wire, not the
+# driver, sets their slew. On that tile 21 registers lie farther than 25 um from every leaf driver of their
+# gate, 4 farther than 30, none farther than 45 (record "Tile, leaf drivers sized up in the first round").
+set eco_clock_reach 25
 # Repair runs a second time on the extracted routes of the first reroute (see the stage), and hold is
 # repaired to 10 ps: the first ECO left hold at +0.6 ps at FF, and flat timing across the levels reads
 # hold inside a block some ps worse than the block alone.

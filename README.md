@@ -15,9 +15,9 @@ levels, gldpc_tile (eight instances) and gldpc_top.
 sign-off gives SIGNOFF OPEN with 24 checks passed, among them setup and hold
 at every corner and mode, signal slew, routing, DRC, LVS, IR drop, power,
 gate-level simulation and equivalence; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 4 clock
-pins at 63.4 ps against the 60 ps slew limit at TT, on one leaf, and the
-mutant score (record "Tile, routing ECO with a second round on the extracted routes").
+[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 3 clock
+pins at 60.756 ps against the 60 ps slew limit at TT, on one leaf, and the
+mutant score (record "Tile, leaf drivers sized up in the first round").
 The top was rebuilt on the tile's fixed abstract and routed in detail with
 no router marker (record "Top, detailed route of the rebuild and its
 sign-off run"). Its sign-off run without a routing ECO found the netlist
@@ -26,14 +26,16 @@ functional loads with the buffer at a chain's exit, which the equivalence
 check (12 registers) and the gate-level runs (9 of 18) caught. The reorder
 is mended and the tree stage now checks that no functional pin changes its
 source; the RTL comparison of the tiles' scan inputs, open since the first
-routed top, passes. The top is being built again from its tree; its
-detailed route, routing ECO and sign-off are not run yet.
+routed top, passes. The top was built again from its tree, now with its
+leaves cut to the 40 um cluster diameter, to a global route without overflow
+(record "Top, tree leaves cut to the cluster diameter"); its detailed route
+had not ended at this writing, and its routing ECO and sign-off are not run.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
-figures come from the scripts of commit 42fd47b, the first top's routed
+figures come from the scripts of commit 59b1c97, the first top's routed
 figures from those of commit 687bc9d (commit a36d909 up to global route),
 and the rebuilt top's routed figures from commit 42fd47b (its tree stage
 mended afterwards in commit df27301).
@@ -41,22 +43,22 @@ mended afterwards in commit df27301).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
-| Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 35,908 routed (TEST_PATTERNS = 16) | Tile, second pass to global route; Tile, routing ECO with a second round on the extracted routes |
+| Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 36,115 routed (TEST_PATTERNS = 16) | Tile, second pass to global route; Tile, leaf drivers sized up in the first round |
 | Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route; rebuilt with the fanout bound: 44,146 placed, 48,597 after its tree | Top, first synthesis; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
 | Engine cells | about 225,000 | 308,451 placed (+37%), 337,259 routed (+49.9%), open | check_targets on the routed levels: top 49,995 + 8 x tile 35,908 (Top, detailed route of the rebuild and its sign-off run) |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps (rebuilt top +13.9 ps) | Tile, second pass to global route; Top, SRAM stacks centered on the spine; Top, rebuild to global route on provisional tile views |
-| Setup after routing, sign-off at SS | met | tile +3.9 ps (TT +108.2, FF +163.5); rebuilt top -18.5 ps on 3 endpoints before its routing ECO, on a netlist found wrong (first top -44.3 ps) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
-| Hold, sign-off at FF, 8 ps | met | tile +5.6 ps at FF, +9.3 TT, +16.6 SS; rebuilt top -11.1 ps at FF on 8 endpoints before its routing ECO, the other corners met (first top -25.3 ps) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
+| Setup after routing, sign-off at SS | met | tile +2.9 ps (TT +105.2, FF +160.9); rebuilt top -18.5 ps on 3 endpoints before its routing ECO, on a netlist found wrong (first top -44.3 ps) | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
+| Hold, sign-off at FF, 8 ps | met | tile +5.9 ps at FF, +9.2 TT, +13.1 SS; rebuilt top -11.1 ps at FF on 8 endpoints before its routing ECO, the other corners met (first top -25.3 ps) | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
 | Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
 | Port registers from their mean clock arrival | within 47.1 ps | tile 30.2 ps; top 27.6 ps slow, 21.0 ps fast after its tree; rebuilt top 28.3 ps slow, 39.6 ps fast after its tree (the chains' last flops now count, as they drive the scan output ports) | Tile, routing ECO with a second round on the extracted routes; Top, clock trunk against the global route; Top, rebuild to global route on provisional tile views |
-| Clock pin slew at TT | at most 60 ps | tile 63.4 ps on 4 of 4,642 pins, open and pending (49.4 ps worst before the ECO's second round) | Tile, routing ECO with a second round on the extracted routes |
+| Clock pin slew at TT | at most 60 ps | tile 60.756 ps on 3 of 4,642 pins, open and pending (63.4 ps on 4 before the leaf resize); rebuilt top 282 of 8,755 pins over, worst 241.5 ps, before its routing ECO, on the tree since cut to the cluster diameter | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
 | Signal slew | at most 320 ps | tile none over at any corner (1 pin at 349.4 ps before the ECO's second round); rebuilt top 55 pins at SS, 4 at TT, 3 at FF before its routing ECO, worst 375.5 ps | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | SLVT share | at most 25% a level | tile 1.4% (503 of 35,908); top 0.4% after global route | Tile, routing ECO with a second round on the extracted routes; Top, trunk nodes kept off the SRAM columns |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
-| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
+| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one, 0 on the tree with cut leaves (36 on the tree before) | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views; Top, tree leaves cut to the cluster diameter |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers, also on the rebuild (3 h 10 min at eight threads) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers; Top, detailed route of the rebuild and its sign-off run |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
@@ -80,25 +82,25 @@ beside the top's flow); later commits change records and the README only.
 
 Open:
 
-* the tile's last violation: 4 clock pins on one leaf at 63.4 ps at TT
-  (limit 60), left by the reroutes of its ECO, whose second round repairs
-  signal slew and hold on the extracted routes but not clock pins; a trial
-  that copies the leaf driver for such pins stopped in detailed route on a
-  pin without access point (DRT-1231), and a second trial that ran the
-  router again in the same session stalled at 286 markers; neither is
-  committed. The second round now sizes such a leaf driver up instead
-  (57.8 ps at TT in a probe on the final database); its ECO run had not
-  ended at this writing (record "Tile, routing ECO with a second round on
-  the extracted routes");
+* the tile's last violation: 3 clock pins on one leaf at 60.756 ps at TT
+  (limit 60), 28 to 33 um from their leaf driver, already a BUFx16f_SL.
+  The ECO's first round now sizes up each leaf that takes moved registers
+  (63.4 ps on 4 pins before; resizes in the second round had stopped the
+  router with DRT-1231). The far-register reach is now 25 um, and the ECO
+  run with it had not ended at this writing (record "Tile, leaf drivers
+  sized up in the first round");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d in build/signoff/tile_mutants_s7);
-* the top: its rebuild from the tree stage with the mended scan reorder
-  (tree setup +0.7 ps after repair; global route 36 overflow edges, setup
-  +0.8 ps), detailed route (3 h 10 min at eight threads on the last
-  rebuild), the routing ECO for setup, hold and slew, and one whole
-  sign-off run. Its clocks as routed break the limits (282 clock pins over
+  same six again with signoff 1.6d in build/signoff/tile_mutants_s10);
+* the top: its rebuild on the tree with cut leaves (tree setup +10.2 ps
+  after repair, farthest register 38.3 um from its leaf driver; global
+  route without overflow, setup +0.1 ps, hold repair stalled at -98.0 ps
+  on a scan input), whose detailed route was started at ten threads; the
+  routing ECO for setup, hold and slew, and one whole sign-off run. 23 of
+  its 32 clock gates read over 65 ps at their clock pin on wires of up to
+  118 um from their hung buffers (SS, placement estimate), which the tree
+  stage or the routing ECO must answer. Its clocks as routed break the limits (282 clock pins over
   60 ps at TT, port registers up to 63.4 ps from their mean against 47.05
   on the last rebuild); flat timing and the top's own checks on the rebuilt top.
   The hold repair on the guides stalls on a single endpoint in every
