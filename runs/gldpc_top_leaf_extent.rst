@@ -135,7 +135,8 @@ The detailed route was started from this global route at ten threads
 NUM_CORES=10``, about three hours at eight threads before), since a change
 to the tree stage would cost the tree, global and detailed route again
 (about 4.5 hours) and the routing ECO can answer the clock gates on the
-routed database. Its result belongs to the next record.
+routed database. It did not end: the machine was replaced
+during its first iteration (record "Top, repeaters on the clock gates' wires").
 
 What it decided
 ---------------

@@ -307,7 +307,7 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 49,995
    * - `Top, tree leaves cut to the cluster diameter <gldpc_top_leaf_extent.rst>`_
-     - global route (detailed route started)
+     - global route (its detailed route was lost with the machine)
      - +0.1 (global route)
      - 0
      - \-98.0 (global route, repair stalled)
@@ -324,3 +324,12 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 (routing, DRC and LVS pass)
      - 4,736 (67.1%)
      - 36,115
+   * - `Top, repeaters on the clock gates' wires <gldpc_top_gate_repeaters.rst>`_
+     - global route (on views of the tile's tree database)
+     - +1.1 (global route)
+     - 0
+     - \-10.1 (global route, 10 ps margin)
+     - 0
+     - \-
+     - \-
+     - 51,162

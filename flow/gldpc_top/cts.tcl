@@ -81,17 +81,25 @@ proc free_point {x y {inward 0}} {
 # New nets never take the name of an instance, which Verilator refuses in the netlists that the scan and
 # function checks simulate.
 proc trunk_buffer {name input x y {inward 0}} {
-    global block db clock_trunk_buffer trunk_buffers
+    global clock_trunk_buffer trunk_buffers
     lassign [free_point $x $y $inward] x y
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_trunk_buffer] $name]
-    set output [odb::dbNet_create $block ${name}_net]
+    lassign [clock_buffer_at $clock_trunk_buffer $name ${name}_net $input $x $y] buffer output
+    lappend trunk_buffers $buffer
+    return $output
+}
+
+# A placed clock buffer of a master, driven from a net, at a point in um; returns the buffer and its new
+# output net
+proc clock_buffer_at {master name output_name input x y} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    set output [odb::dbNet_create $block $output_name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
-    lappend trunk_buffers $buffer
-    return $output
+    return [list $buffer $output]
 }
 
 # Clock gates beside their registers
@@ -453,7 +461,69 @@ proc hang_on_tree {pin target cell} {
         $pin connect $hung_net
     }
     place_beside_driver $buffer $net
+    lay_repeaters $buffer
     return $buffer
+}
+
+# Repeaters on a hung pin's wire
+# The hung buffer stands beside its tree net's driver, up to macro_clock_reach from its pin. On the tree of
+# 59b1c97, 23 of the 32 clock gates read more than 65 ps of slew at their clock pins (SS, placement
+# estimate), up to 155.9 ps on a 118.2 um wire (record "Top, tree leaves cut to the cluster diameter"), and
+# their branches came late enough to stall hold repair at global route. The wire from the hung buffer to
+# its pin, or to a macro's pin driver, is therefore cut by repeaters at equal steps into pieces of at most
+# hung_clock_segment, and they are laid again whenever the buffer moves to another net.
+proc lay_repeaters {buffer} {
+    global gate_clock_buffer hung_clock_segment
+    set prefix [string range [$buffer getName] 0 end-[string length _clock_buffer]]
+    set net [[$buffer findITerm Y] getNet]
+    while {1} {
+        set repeater ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" &&
+                [string first ${prefix}_clock_repeater_ [[$iterm getInst] getName]] == 0} {
+                set repeater [$iterm getInst]
+            }
+        }
+        if {$repeater eq ""} break
+        set output [[$repeater findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "cts: hung net [$net getName] drives [llength $loads] pins, not one"
+    }
+    set load [lindex $loads 0]
+    lassign [pin_center [$buffer findITerm Y]] x0 y0
+    lassign [pin_center $load] x1 y1
+    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set count [expr {int(ceil($length / $hung_clock_segment)) - 1}]
+    if {$count < 1} {
+        return
+    }
+    $load disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        lassign [free_point [expr {[um $x0] + $share * [um [expr {$x1 - $x0}]]}] \
+            [expr {[um $y0] + $share * [um [expr {$y1 - $y0}]]}]] x y
+        set net [lindex [clock_buffer_at $gate_clock_buffer ${prefix}_clock_repeater_$index \
+            ${prefix}_clock_repeat_$index $net $x $y] 1]
+    }
+    $load connect $net
 }
 
 # items: {pin goal cell}
@@ -486,6 +556,7 @@ proc hang_pins {items} {
                 set net [lindex [nearest_tree_net $pin [expr {$arrival - 0.8 * $miss}]] 0]
                 [$buffer findITerm A] connect $net
                 place_beside_driver $buffer $net
+                lay_repeaters $buffer
                 incr moved
             }
         }

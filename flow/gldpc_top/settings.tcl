@@ -118,6 +118,7 @@ set macro_clock_reach 120
 set macro_clock_tolerance 10
 set macro_clock_rounds 4
 set macro_clock_loads 3
+set hung_clock_segment 45
 set hold_margin 10
 set hold_buffer_percent 35
 
