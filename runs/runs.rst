@@ -333,3 +333,21 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - \-
      - 51,162
+   * - `Tile, far-register reach of 25 um <gldpc_tile_reach25.rst>`_
+     - routing ECO (two rounds), GDS, sign-off (full run)
+     - +5.3 (sign-off)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 4,776 (67.7%)
+     - 36,647
+   * - `Top, far branches of the tree builder <gldpc_top_branch_reach.rst>`_
+     - global route on the routed tile's views; tree stage again with repeaters on far branches
+     - +2.2 (global route); +5.6 (new tree stage)
+     - 0
+     - \-4.0 (global route, 10 ps margin)
+     - 0
+     - \-
+     - \-
+     - 51,685; 51,761 (new tree stage)

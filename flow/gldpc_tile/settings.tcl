@@ -88,7 +88,10 @@ set eco_slew_margin 10
 # pins at 60.8 ps (TT, limit 60), registers 28 to 33 um from their leaf's BUFx16f_SL: the wire, not the
 # driver, sets their slew. On that tile 21 registers lie farther than 25 um from every leaf driver of their
 # gate, 4 farther than 30, none farther than 45 (record "Tile, leaf drivers sized up in the first round").
-set eco_clock_reach 25
+# A reach of 25 um made things worse: five copies took every register of three u_search.result_clk leaves,
+# up to 51 um from the branch driver on a branch net without its spacing rule, and 9 clock pins read up to
+# 92.3 ps at TT, the u_search registers 85 ps after the rest (record "Tile, far-register reach of 25 um").
+set eco_clock_reach 45
 # Repair runs a second time on the extracted routes of the first reroute (see the stage), and hold is
 # repaired to 10 ps: the first ECO left hold at +0.6 ps at FF, and flat timing across the levels reads
 # hold inside a block some ps worse than the block alone.

@@ -321,6 +321,87 @@ foreach item $tree_buffers {
 }
 puts "cts: $leaf_nets leaf nets, $leaf_moves leaf drivers moved to their registers, $leaf_copies copies for far groups"
 
+# Branch reach
+# The tree builder's inner nets can span far. On the global route of commit 10e9e25 the clock gate
+# u_out_buffer/u_slot0_gate drove the first buffer of its tree 48.4 um away, with 305 ps of slew there and
+# its registers 150 ps after the free ones, and in the tree of u_west/high_clk one buffer fed two others 61
+# and 66 um away (67 ps); the placement estimate had read such wires as fast (record "Top, far branches of
+# the tree builder"). A clock gate whose output feeds one buffer therefore moves beside that buffer (its own
+# clock wire is cut later, with the hung pins'), and on every clock net each buffer input farther than
+# hung_clock_segment from its driver gets repeaters at equal steps. The trunk keeps its own segments, and the
+# clock pins of gates and macros, which are hung on the trunk below, get theirs there.
+
+# Repeaters (gate_clock_buffer) at equal steps from a net's driver to one of its loads, so that no piece is
+# longer than hung_clock_segment; instances and nets are named with the prefixes and a count. Returns the
+# number of repeaters.
+proc repeater_chain {net load inst_prefix net_prefix} {
+    global gate_clock_buffer hung_clock_segment
+    lassign [pin_center [net_driver $net]] x0 y0
+    lassign [pin_center $load] x1 y1
+    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set count [expr {int(ceil($length / $hung_clock_segment)) - 1}]
+    if {$count < 1} {
+        return 0
+    }
+    $load disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        lassign [free_point [expr {[um $x0] + $share * [um [expr {$x1 - $x0}]]}] \
+            [expr {[um $y0] + $share * [um [expr {$y1 - $y0}]]}]] x y
+        set net [lindex [clock_buffer_at $gate_clock_buffer $inst_prefix$index $net_prefix$index $net $x $y] 1]
+    }
+    $load connect $net
+    return $count
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set gate_moves 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [input_loads [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    lassign [pin_center [$inst findITerm GCLK]] x0 y0
+    lassign [pin_center [lindex $loads 0]] x1 y1
+    if {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] <= $cts_cluster_diameter / 4.0} continue
+    $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    incr gate_moves
+}
+set far_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} continue
+    lassign [pin_center $driver] x0 y0
+    foreach load [input_loads $net] {
+        set inst [$load getInst]
+        if {$inst in $trunk_buffers || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [pin_center $load] x1 y1
+        if {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $hung_clock_segment} {
+            lappend far_loads [list $net $load]
+        }
+    }
+}
+set branch_repeaters 0
+foreach item $far_loads {
+    lassign $item net load
+    incr branch_repeaters [repeater_chain $net $load clk_branch_repeater_${branch_repeaters}_ \
+        clk_branch_repeat_${branch_repeaters}_]
+}
+puts "cts: $gate_moves clock gates moved beside the one buffer they drive, $branch_repeaters repeaters on\
+    [llength $far_loads] far branch loads"
+
 # Leaf figures after legalization: the widest register group on one clock net (width plus height) and the
 # register farthest from its net's driver (Manhattan), both in um
 proc report_leaf_extent {tag} {
@@ -473,7 +554,6 @@ proc hang_on_tree {pin target cell} {
 # its pin, or to a macro's pin driver, is therefore cut by repeaters at equal steps into pieces of at most
 # hung_clock_segment, and they are laid again whenever the buffer moves to another net.
 proc lay_repeaters {buffer} {
-    global gate_clock_buffer hung_clock_segment
     set prefix [string range [$buffer getName] 0 end-[string length _clock_buffer]]
     set net [[$buffer findITerm Y] getNet]
     while {1} {
@@ -507,23 +587,7 @@ proc lay_repeaters {buffer} {
     if {[llength $loads] != 1} {
         error "cts: hung net [$net getName] drives [llength $loads] pins, not one"
     }
-    set load [lindex $loads 0]
-    lassign [pin_center [$buffer findITerm Y]] x0 y0
-    lassign [pin_center $load] x1 y1
-    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-    set count [expr {int(ceil($length / $hung_clock_segment)) - 1}]
-    if {$count < 1} {
-        return
-    }
-    $load disconnect
-    for {set index 1} {$index <= $count} {incr index} {
-        set share [expr {double($index) / ($count + 1)}]
-        lassign [free_point [expr {[um $x0] + $share * [um [expr {$x1 - $x0}]]}] \
-            [expr {[um $y0] + $share * [um [expr {$y1 - $y0}]]}]] x y
-        set net [lindex [clock_buffer_at $gate_clock_buffer ${prefix}_clock_repeater_$index \
-            ${prefix}_clock_repeat_$index $net $x $y] 1]
-    }
-    $load connect $net
+    repeater_chain $net [lindex $loads 0] ${prefix}_clock_repeater_ ${prefix}_clock_repeat_
 }
 
 # items: {pin goal cell}

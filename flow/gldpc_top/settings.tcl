@@ -118,7 +118,11 @@ set macro_clock_reach 120
 set macro_clock_tolerance 10
 set macro_clock_rounds 4
 set macro_clock_loads 3
-set hung_clock_segment 45
+# Longest piece of a clock wire from a hung buffer to its pin, or from a tree buffer to a buffer it drives
+# (um). At 45, two clock gates at the east end read 87 and 90 ps of slew at their pins on the global route's
+# parasitics, 42 um from their buffers, where the placement estimate had read about 30 (record "Top, far
+# branches of the tree builder").
+set hung_clock_segment 35
 set hold_margin 10
 set hold_buffer_percent 35
 
