@@ -77,6 +77,23 @@ about 50 um arms under one BUFx12. The u_search registers came late and
 slow, and the second round then needed 693 hold buffers. A copy is the
 right answer for a few far registers, not for whole leaves.
 
+Routing ECO with the reach of 45 um again
+-----------------------------------------
+
+Commit 1aed8f9, ``make gldpc_tile-gds gldpc_tile-views NUM_CORES=7`` from
+the same routed database, 5,137 s for the ECO stage. Its lines came out as
+in the record "Tile, leaf drivers sized up in the first round": 398 cells
+and 777 nets in the first round, hold -23.7 ps before the second, 202 cells
+and 354 nets in it, both reroutes clean, setup 9.4 ps after the Vt swaps
+and hold 5.9 ps. ``signoff run signoff/gldpc_tile.toml --record -j 7``
+(1,054 s) gave SIGNOFF OPEN with 24 passed and the figures of that record
+to the last digit (runs/signoff.csv unchanged): setup +2.9 ps, hold +5.9 ps,
+36,115 cells, 4,736.3 um2 (67.1%), 13.96 mW, IR drop 0.36%, 3 clock pins at
+60.756 ps at TT, mutants 24 of 30. ``make scan-tile`` passes on the final
+netlist (4 chains, 4,642 flops, 1,160 to 1,161 a chain). The tile's final
+views give its clock insertion as 154.2 to 249.2 ps at SS and 98.8 to
+163.4 ps at FF.
+
 What it decided
 ---------------
 

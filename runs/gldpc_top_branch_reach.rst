@@ -87,7 +87,7 @@ After the leaf cut, the tree stage now
 Tree stage with the change
 --------------------------
 
-Same command (scripts of the commit of this record), 700 s:
+Same command (scripts of commit 1aed8f9), 700 s:
 
 .. code-block:: text
 
@@ -103,15 +103,48 @@ Same command (scripts of the commit of this record), 700 s:
 
 The repeaters cost delay where the builder's branches were long, and the
 leveling then needed 1,519 delay buffers against 814, and left a wider
-spread on the placement estimate (64.3 ps against 34.6). Whether the
-global route's parasitics read the gated branches nearer the free ones is
-the test of the change; the global route was running at the writing of
-this record.
+spread on the placement estimate (64.3 ps against 34.6).
+
+Global route with the change
+----------------------------
+
+Same command, 4,335 s:
+
+.. code-block:: text
+
+   Total  16179543  3934458  24.32%   0 / 0 / 0          (no overflow)
+   worst slack max -249.9                                (before repair; -265.0 on the last tree)
+   worst slack min -43.6                                 (before repair; -80.7)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 129 hold buffers.            (stalled at -27.9 ps on u_out_buffer/out_data[28]/D,
+                                                          TNS -79.0 ps)
+   worst slack max 0.1
+   cells: 53545, 360 SLVT (0.7%, limit 25%)
+
+The same probes on this global route: u_out_buffer/u_slot0_gate now stands
+0.4 um from its first buffer (19.4 ps of slew there), and its registers
+come at 631.6 ps mean against 707.5; but u_out_buffer/u_slot1_gate's come
+at 680.6 ps, the west channel gates' at 639.8 and 645.1 ps, and the other
+gates' at 588.5 ps or less. The two east channel gates still read 86.2 and
+100.3 ps at their clock pins, now behind two repeaters each, so their slew
+does not come from the length of the wire alone; the route of those nets
+at the east end zone has not been read. Hold before repair improved from
+-80.7 to -43.6 ps, and repair stalled at -27.9 ps on a functional input of
+the slot registers against -4.0 ps on the last tree.
 
 What it decided
 ---------------
 
 * Only the global route's parasitics showed the far branches inside the
   gated trees; the placement estimate with the M5 clock model hides them.
-* Open: the leveling's spread on the new tree, and the gates' target, which
-  still leaves the latest gate +87.6 ps from its goal after the rounds.
+* The far-branch rule mends the slot0 gate's first hop and halves the hold
+  miss before repair, but is not enough: the slot and channel gates'
+  registers still come 40 to 90 ps after the rest on the global route, and
+  the two east gates' clock pins stay over the limit. The top is not taken
+  to detailed route on this tree.
+* Open: the east gates' clock nets as routed, the slot gates' late branches,
+  the leveling's spread on the new tree, and the gates' target, which still
+  leaves the latest gate +87.6 ps from its goal after the rounds. The
+  tile's final views give its insertion 154.2 to 249.2 ps at SS, about
+  20 ps earlier than the views of its routed database that this top ran on,
+  so the top must be placed again on the final views.

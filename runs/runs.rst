@@ -343,11 +343,11 @@ uncertainty. A dash means the stage does not give the figure.
      - 4,776 (67.7%)
      - 36,647
    * - `Top, far branches of the tree builder <gldpc_top_branch_reach.rst>`_
-     - global route on the routed tile's views; tree stage again with repeaters on far branches
-     - +2.2 (global route); +5.6 (new tree stage)
+     - global route on the routed tile's views, twice: before and after the far-branch repeaters
+     - +2.2; +0.1 (global route)
      - 0
-     - \-4.0 (global route, 10 ps margin)
+     - \-4.0; \-27.9 (global route, 10 ps margin)
      - 0
      - \-
      - \-
-     - 51,685; 51,761 (new tree stage)
+     - 51,685; 53,545

@@ -17,25 +17,26 @@ at every corner and mode, signal slew, routing, DRC, LVS, IR drop, power,
 gate-level simulation and equivalence; its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv). Open on the pending list: 3 clock
 pins at 60.756 ps against the 60 ps slew limit at TT, on one leaf, and the
-mutant score (record "Tile, leaf drivers sized up in the first round").
-The top was rebuilt on the tile's fixed abstract and routed in detail with
-no router marker (record "Top, detailed route of the rebuild and its
-sign-off run"). Its sign-off run without a routing ECO found the netlist
-functionally wrong: the tree stage's scan reorder had moved three
-functional loads with the buffer at a chain's exit, which the equivalence
-check (12 registers) and the gate-level runs (9 of 18) caught. The reorder
-is mended and the tree stage now checks that no functional pin changes its
-source; the RTL comparison of the tiles' scan inputs, open since the first
-routed top, passes. The top was built again from its tree, now with its
-leaves cut to the 40 um cluster diameter, to a global route without overflow
-(record "Top, tree leaves cut to the cluster diameter"); its detailed route
-had not ended at this writing, and its routing ECO and sign-off are not run.
+mutant score. The same figures came again from a rebuild on an empty build
+folder at commit 1aed8f9; a shorter far-register reach in the routing ECO
+was tried and made the clock pins worse (record "Tile, far-register reach
+of 25 um"). The top is not routed at this commit. Its routed rebuild of
+commit 42fd47b was found functionally wrong (the tree stage's scan reorder,
+since mended and checked in the stage; record "Top, detailed route of the
+rebuild and its sign-off run"), and the tree stage has since been changed
+three times for its clocks: leaves cut to the 40 um cluster diameter,
+repeaters on the clock gates' hung wires, and repeaters on the tree
+builder's far branches (records "Top, tree leaves cut to the cluster
+diameter", "Top, repeaters on the clock gates' wires", "Top, far branches
+of the tree builder"). The top reaches global route without overflow on
+those trees; its detailed route, routing ECO and sign-off are not run.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
-figures come from the scripts of commit 59b1c97, the first top's routed
+figures come from the scripts of commit 1aed8f9 (the same as those of commit
+59b1c97), the first top's routed
 figures from those of commit 687bc9d (commit a36d909 up to global route),
 and the rebuilt top's routed figures from commit 42fd47b (its tree stage
 mended afterwards in commit df27301).
@@ -58,7 +59,7 @@ mended afterwards in commit df27301).
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
-| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one, 0 on the tree with cut leaves (36 on the tree before) | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views; Top, tree leaves cut to the cluster diameter |
+| Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one, 0 on the tree with cut leaves (36 on the tree before), 0 on the trees with repeaters | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views; Top, tree leaves cut to the cluster diameter; Top, far branches of the tree builder |
 | Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers, also on the rebuild (3 h 10 min at eight threads) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers; Top, detailed route of the rebuild and its sign-off run |
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
@@ -76,35 +77,33 @@ constraints of both modes with the proof behind the shift-mode exception
 grid and placement of both levels within the timing target, the tile's
 clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
-(`make ci`, 12 steps) passed on a fresh clone of commit 42fd47b with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, about 28 minutes, niced
-beside the top's flow); later commits change records and the README only.
+(`make ci`, 12 steps) passed on a fresh clone of commit cfb918c with HOME
+set to an empty folder (`ci: 12 passed, 0 failed`, niced beside the flows);
+commits since then change the flow's tree and ECO stages, which CI does not
+run, and the records.
 
 Open:
 
 * the tile's last violation: 3 clock pins on one leaf at 60.756 ps at TT
-  (limit 60), 28 to 33 um from their leaf driver, already a BUFx16f_SL.
-  The ECO's first round now sizes up each leaf that takes moved registers
-  (63.4 ps on 4 pins before; resizes in the second round had stopped the
-  router with DRT-1231). The far-register reach is now 25 um, and the ECO
-  run with it had not ended at this writing (record "Tile, leaf drivers
-  sized up in the first round");
+  (limit 60), 28 to 33 um from their leaf driver, already a BUFx16f_SL. A
+  far-register reach of 25 um in the routing ECO made it worse (9 pins up
+  to 92.3 ps) and was taken back (record "Tile, far-register reach of
+  25 um");
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d in build/signoff/tile_mutants_s10);
-* the top: its rebuild on the tree with cut leaves (tree setup +10.2 ps
-  after repair, farthest register 38.3 um from its leaf driver; global
-  route without overflow, setup +0.1 ps, hold repair stalled at -98.0 ps
-  on a scan input), whose detailed route was started at ten threads; the
-  routing ECO for setup, hold and slew, and one whole sign-off run. 23 of
-  its 32 clock gates read over 65 ps at their clock pin on wires of up to
-  118 um from their hung buffers (SS, placement estimate), which the tree
-  stage or the routing ECO must answer. Its clocks as routed break the limits (282 clock pins over
-  60 ps at TT, port registers up to 63.4 ps from their mean against 47.05
-  on the last rebuild); flat timing and the top's own checks on the rebuilt top.
-  The hold repair on the guides stalls on a single endpoint in every
-  rebuild until its cap;
+  same six again with signoff 1.6d in every run since);
+* the top: not routed at this commit. On the tree stage of commit 1aed8f9
+  and the routed tile's views it reaches global route without overflow,
+  setup +0.1 ps, hold repair stalled at -27.9 ps on one slot register; the
+  output buffer's and the channels' gated registers come 40 to 90 ps after
+  the rest on the global route's parasitics, and two east clock gates read
+  86 and 100 ps of slew at their clock pins (record "Top, far branches of
+  the tree builder"). Then: placement on the tile's final views, detailed
+  route, the routing ECO, one whole sign-off run, flat timing and the top's
+  own checks. The last routed top (commit 42fd47b) broke the clock limits
+  (282 pins over 60 ps at TT, port registers up to 63.4 ps from their mean)
+  and was functionally wrong;
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
