@@ -77,10 +77,9 @@ constraints of both modes with the proof behind the shift-mode exception
 grid and placement of both levels within the timing target, the tile's
 clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
-(`make ci`, 12 steps) passed on a fresh clone of commit cfb918c with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, niced beside the flows);
-commits since then change the flow's tree and ECO stages, which CI does not
-run, and the records.
+(`make ci`, 12 steps) passed on a fresh clone of commit e5231e2 with HOME
+set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes, niced);
+later commits change the README only.
 
 Open:
 
