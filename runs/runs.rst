@@ -351,3 +351,12 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - \-
      - 51,685; 53,545
+   * - `Top, clock gates by region <gldpc_top_gate_regions.rst>`_
+     - global route on the tile's final views (B); C's global route stopped with 10 overflow edges
+     - \-40.6 (global route, B)
+     - \-47.9
+     - \-0.2 (global route, B: 507 hold buffers, then the last reroute)
+     - 0 (B); 10 (C)
+     - \-
+     - \-
+     - 52,224 (B)

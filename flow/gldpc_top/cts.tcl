@@ -102,6 +102,78 @@ proc clock_buffer_at {master name output_name input x y} {
     return [list $buffer $output]
 }
 
+# Clock gates by region
+# On the global route of commit 1aed8f9 the registers of the gates u_out_buffer/u_slot1_gate and
+# u_west/u_channel_high_gate and _low_gate sat in two pin channels on either side of an SRAM column. The
+# tree builder drove both groups from one tree, whose branches crossed the column on M6 with repeaters
+# that could stand only at its edges, and the gates' registers came 40 to 90 ps after the rest (record "Top,
+# clock gates by region"). A gate's registers are therefore grouped by x, a new group starting at each gap
+# wider than gate_region_gap that a macro fills, and every group but the largest gets a copy of the gate,
+# with the same clock, enable and test enable, driving that group alone. Each copy is then placed, hung on
+# the trunk and leveled as a gate of its own.
+proc macro_between {x0 x1 y0 y1} {
+    foreach box $::obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 >= $x0 - 1.0 && $bx1 <= $x1 + 1.0 && $by0 < max($y0, $y1) + 5.0 && $by1 > min($y0, $y1) - 5.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gate_copies 0
+set copied_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lappend registers [list $iterm {*}[lmap value [pin_center $iterm] {um $value}]]
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -real -index 1 $registers] {
+        if {[llength $group]} {
+            lassign [lindex $group end] - last_x last_y
+            lassign $item - x y
+            if {$x - $last_x > $gate_region_gap && [macro_between $last_x $x $last_y $y]} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $item
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    if {[llength $groups] < 2} continue
+    set largest [lindex [lsort -integer -decreasing -index 1 [lmap group $groups {list $group [llength $group]}]] 0 0]
+    set sizes {}
+    foreach group $groups {
+        lappend sizes [llength $group]
+        if {$group eq $largest} continue
+        set name [$inst getName]_region_$gate_copies
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "GCLK" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+        set output [odb::dbNet_create $block ${name}_gclk]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $output
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    lappend copied_gates "[$inst getName] ([join $sizes { + }])"
+}
+puts "cts: $gate_copies clock gate copies for registers across macro columns: [join $copied_gates {, }]"
+
 # Clock gates beside their registers
 # Placement puts each clock gate beside the logic of its enable, since the placer leaves high-fanout clock
 # nets out of its wire model, and some gates ended up 200 um or more from their registers. Each gate moves
@@ -336,22 +408,118 @@ puts "cts: $leaf_nets leaf nets, $leaf_moves leaf drivers moved to their registe
 # number of repeaters.
 proc repeater_chain {net load inst_prefix net_prefix} {
     global gate_clock_buffer hung_clock_segment
-    lassign [pin_center [net_driver $net]] x0 y0
-    lassign [pin_center $load] x1 y1
-    set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-    set count [expr {int(ceil($length / $hung_clock_segment)) - 1}]
-    if {$count < 1} {
+    lassign [lmap value [pin_center [net_driver $net]] {um $value}] x0 y0
+    lassign [lmap value [pin_center $load] {um $value}] x1 y1
+    set points [repeater_points $x0 $y0 $x1 $y1]
+    if {![llength $points]} {
         return 0
     }
     $load disconnect
-    for {set index 1} {$index <= $count} {incr index} {
-        set share [expr {double($index) / ($count + 1)}]
-        lassign [free_point [expr {[um $x0] + $share * [um [expr {$x1 - $x0}]]}] \
-            [expr {[um $y0] + $share * [um [expr {$y1 - $y0}]]}]] x y
-        set net [lindex [clock_buffer_at $gate_clock_buffer $inst_prefix$index $net_prefix$index $net $x $y] 1]
+    set index 0
+    foreach point $points {
+        incr index
+        set net [lindex [clock_buffer_at $gate_clock_buffer $inst_prefix$index $net_prefix$index $net {*}$point] 1]
     }
     $load connect $net
-    return $count
+    return $index
+}
+
+# Repeater points on the straight way from a driver to a load (um). A way clear of macros gets its
+# repeaters at equal steps, moved aside where one falls in a halo. A way across a macro gets one at each
+# side of every crossing, unless a piece with the crossing still fits hung_clock_segment, and at equal
+# steps between; the crossing's far side keeps its repeater even next to the load, so that a load never
+# takes the wire across a macro itself. At equal steps, the east channel gates' last repeater was moved
+# back to the spine's side of the SRAM column and drove their clock pins across it: 86.2 and 100.3 ps of
+# slew on the global route of commit 1aed8f9, whose router took the wire 37 um round the column's
+# congested middle on M5 and M6 (record "Top, clock gates by region").
+proc blocked_point {x y} {
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 2.0 && $x < $x1 + 2.0 && $y > $y0 - 2.0 && $y < $y1 + 2.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Points at positions along the way, equally spaced in each free stretch between anchors
+proc repeater_points {x0 y0 x1 y1} {
+    global hung_clock_segment
+    set length [expr {abs(double($x1) - $x0) + abs(double($y1) - $y0)}]
+    if {$length <= $hung_clock_segment} {
+        return {}
+    }
+    set samples [expr {max(2, int(ceil($length / 0.5)))}]
+    # Crossings as {entry exit}: the last free position before a blocked stretch and the first after it,
+    # empty at a driver or load that stands in a halo
+    set crossings {}
+    set inside 0
+    set last_free ""
+    for {set index 0} {$index <= $samples} {incr index} {
+        set position [expr {$length * $index / $samples}]
+        set share [expr {double($index) / $samples}]
+        set blocked [blocked_point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        if {$blocked && !$inside} {
+            set inside 1
+            set entry $last_free
+        } elseif {!$blocked && $inside} {
+            set inside 0
+            lappend crossings [list $entry $position]
+        }
+        if {!$blocked} {
+            set last_free $position
+        }
+    }
+    if {$inside} {
+        lappend crossings [list $entry ""]
+    }
+    # Anchors {position kind}: the ends, and each side of every crossing
+    set anchors [list {0.0 end}]
+    foreach crossing $crossings {
+        lassign $crossing entry exit
+        if {$entry ne "" && $entry > 0.5} {
+            lappend anchors [list $entry entry]
+        }
+        if {$exit ne ""} {
+            lappend anchors [list $exit exit]
+        }
+    }
+    lappend anchors [list $length end]
+    # An entry goes where the piece across its crossing fits or the last anchor is within 2 um, and an exit
+    # where the piece from the anchor before it fits and the next anchor is not the load.
+    set kept [list [lindex $anchors 0]]
+    for {set index 1} {$index < [llength $anchors] - 1} {incr index} {
+        lassign [lindex $anchors $index] position kind
+        set before [lindex $kept end 0]
+        lassign [lindex $anchors [expr {$index + 1}]] after after_kind
+        if {$after - $before <= $hung_clock_segment && !($kind eq "exit" && $after_kind eq "end")} continue
+        if {$kind eq "entry" && $position - $before < 2.0} continue
+        lappend kept [list $position $kind]
+    }
+    lappend kept [lindex $anchors end]
+    set points {}
+    for {set index 0} {$index < [llength $kept] - 1} {incr index} {
+        set from [lindex $kept $index 0]
+        set to [lindex $kept [expr {$index + 1}] 0]
+        if {$index > 0} {
+            set share [expr {$from / $length}]
+            lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+        set across 0
+        foreach crossing $crossings {
+            lassign $crossing entry exit
+            if {($entry eq "" || $entry < $to - 1e-6) && ($exit eq "" || $exit > $from + 1e-6)} {
+                set across 1
+            }
+        }
+        if {$across} continue
+        set count [expr {int(ceil(($to - $from) / $hung_clock_segment)) - 1}]
+        for {set step 1} {$step <= $count} {incr step} {
+            set share [expr {($from + ($to - $from) * $step / ($count + 1)) / $length}]
+            lappend points [free_point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+    }
+    return $points
 }
 
 proc input_loads {net} {
@@ -696,7 +864,9 @@ proc mean_arrival {iterms} {
 # A gated branch is deeper than the free registers of its tap by the gate and one or two levels of its own
 # tree, about 200 ps. Each gate therefore leaves its tap and is hung on the trunk at the net that brings its
 # registers to the same arrival as the free ones, or as late as the deepest gate's registers when that gate
-# is fed from the earliest net within reach.
+# is fed from the earliest net within reach. That earliest net counts with the repeaters that the wire to
+# the gate will take: counted without them, the deepest gate's target was out of reach, and its clock pin
+# came 87.6 ps after its goal on the tree of commit 1aed8f9 (record "Top, clock gates by region").
 estimate_parasitics -placement
 mean_clock_arrival clk $slow
 set tree_nets [clock_tree_nets]
@@ -712,9 +882,13 @@ foreach inst [$block getInsts] {
             if {[distance $clock_pin $x $y] > $macro_clock_reach} continue
             if {$earliest eq "" || $arrival < $earliest} {
                 set earliest $arrival
+                set earliest_at [list [um $x] [um $y]]
             }
         }
-        lappend gates [list $clock_pin $latency $earliest]
+        # The wire from the earliest net to the gate gets its repeaters when the gate is hung.
+        lassign [lmap value [pin_center $clock_pin] {um $value}] pin_x pin_y
+        set repeaters [llength [repeater_points {*}$earliest_at $pin_x $pin_y]]
+        lappend gates [list $clock_pin $latency [expr {$earliest + $repeaters * $clock_repeater_delay}]]
     }
 }
 set free_registers {}

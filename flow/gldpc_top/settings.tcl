@@ -123,6 +123,12 @@ set macro_clock_loads 3
 # parasitics, 42 um from their buffers, where the placement estimate had read about 30 (record "Top, far
 # branches of the tree builder").
 set hung_clock_segment 35
+# A clock gate whose registers lie on both sides of a macro column, with more than this gap (um) between
+# them, gets a copy of itself for each side (record "Top, clock gates by region").
+set gate_region_gap 20
+# Delay of one repeater and its piece of wire on a hung clock gate's wire (ps, slow corner): 26.5 to
+# 28.6 ps on the global route of commit 1aed8f9 for pieces of 7 to 25 um.
+set clock_repeater_delay 27
 set hold_margin 10
 set hold_buffer_percent 35
 
