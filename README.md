@@ -28,8 +28,14 @@ three times for its clocks: leaves cut to the 40 um cluster diameter,
 repeaters on the clock gates' hung wires, and repeaters on the tree
 builder's far branches (records "Top, tree leaves cut to the cluster
 diameter", "Top, repeaters on the clock gates' wires", "Top, far branches
-of the tree builder"). The top reaches global route without overflow on
-those trees; its detailed route, routing ECO and sign-off are not run.
+of the tree builder"), and a fourth time at commit 1cb5e53: a clock gate
+whose registers lie across an SRAM column gets a copy for each side, and
+clock wires get a repeater on each side of a macro crossing (record "Top,
+clock gates by region"). Placed again on the tile's final views, the top
+of commit 1cb5e53 reaches global route without overflow, with every clock
+gate's pin at 31.7 ps of slew or less, hold repaired to -0.2 ps and setup
+at -40.6 ps on one SRAM read path; it is in detailed route. Its routing
+ECO and sign-off are not run.
 
 ## Targets and results
 
@@ -64,7 +70,7 @@ mended afterwards in commit df27301).
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of the first pass and on the rebuilt top's tree netlist with the routed tile's | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top; Top, rebuild to global route on provisional tile views |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | top sign-off function run of this commit's scripts; Tile, mutants after the result-register change |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | the sign-off command's function runs on the RTL of commit c6a89a7 (build/signoff/top_function_s12, build/signoff/tile_mutants_s12); Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
 
 ## What is closed and what is open
@@ -79,7 +85,8 @@ clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
 (`make ci`, 12 steps) passed on a fresh clone of commit e5231e2 with HOME
 set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes, niced);
-later commits change the README only.
+later commits change the README, the run records, the pending list and the
+top's tree stage, which no CI step runs.
 
 Open:
 
@@ -91,18 +98,24 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d in every run since);
-* the top: not routed at this commit. On the tree stage of commit 1aed8f9
-  and the routed tile's views it reaches global route without overflow,
-  setup +0.1 ps, hold repair stalled at -27.9 ps on one slot register; the
-  output buffer's and the channels' gated registers come 40 to 90 ps after
-  the rest on the global route's parasitics, and two east clock gates read
-  86 and 100 ps of slew at their clock pins (record "Top, far branches of
-  the tree builder"). Then: placement on the tile's final views, detailed
-  route, the routing ECO, one whole sign-off run, flat timing and the top's
-  own checks. The last routed top (commit 42fd47b) broke the clock limits
-  (282 pins over 60 ps at TT, port registers up to 63.4 ps from their mean)
-  and was functionally wrong;
+  same six again with signoff 1.6d in every run since, last on the RTL of
+  commit c6a89a7);
+* the top: not routed at this commit. On the tree stage of commit 1cb5e53
+  and the tile's final views it reaches global route without overflow,
+  setup -40.6 ps (u_east/u_ch1_sram3's read path, the SRAM clocked 105 ps
+  after its goal behind two SRAM columns), hold -0.2 ps at FF after 507
+  hold buffers; the clk registers arrive from 577.4 to 666.6 ps at SS on
+  the global route's parasitics, the end zones' far channels latest
+  (record "Top, clock gates by region"). A variant that also copies gates
+  at the trunk taps' borders halved the spread on the placement estimate,
+  but its global route left 10 overflow edges at two tile-row corners and
+  its repair crawled; it is not in the committed stage. Then: detailed
+  route (running), the routing ECO, one whole sign-off run, flat timing and
+  the top's own checks. The detailed route of the previous tree was
+  stopped near its end to free the machine for this one. The last routed
+  top (commit 42fd47b) broke the clock limits (282 pins over 60 ps at TT,
+  port registers up to 63.4 ps from their mean) and was functionally
+  wrong;
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
