@@ -164,6 +164,22 @@ replaces this one. The rebuild's detailed route of commit 42fd47b had gone
 rebuild and its sign-off run"), so this one was likely within about 40
 minutes of its end.
 
+Detailed route, B (running when this record was written)
+--------------------------------------------------------
+
+``make gldpc_top-route NUM_CORES=14``, alone on the machine, from B's
+global route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28266.     iteration 0, 50 min
+   [INFO DRT-0199]   Number of violations = 6945.      iteration 1, 58 min
+   [INFO DRT-0199]   Number of violations = 5724.      iteration 2, 17 min
+   (iteration 3 started 2 h 13 min in; peak memory 26.3 GB)
+
+Fourteen threads took iteration 0 in 50 minutes against 59 at eight on the
+old tree's route, so the router gains little past eight threads here.
+
 What it decided
 ---------------
 
