@@ -164,21 +164,42 @@ replaces this one. The rebuild's detailed route of commit 42fd47b had gone
 rebuild and its sign-off run"), so this one was likely within about 40
 minutes of its end.
 
-Detailed route, B (running when this record was written)
---------------------------------------------------------
+Detailed route, B
+-----------------
 
 ``make gldpc_top-route NUM_CORES=14``, alone on the machine, from B's
-global route:
+global route: 9,006 s (2 h 30 min), 27.0 GB peak.
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 28266.     iteration 0, 50 min
    [INFO DRT-0199]   Number of violations = 6945.      iteration 1, 58 min
    [INFO DRT-0199]   Number of violations = 5724.      iteration 2, 17 min
-   (iteration 3 started 2 h 13 min in; peak memory 26.3 GB)
+   then 496, 75, 5, 1, 1 and 0
+   [INFO ANT-0002] Found 0 net violations.
 
 Fourteen threads took iteration 0 in 50 minutes against 59 at eight on the
 old tree's route, so the router gains little past eight threads here.
+
+Fill, final and stream-out without the routing ECO
+--------------------------------------------------
+
+To read the routed top before its routing ECO, B went on from the detailed
+route itself: ``make gldpc_top-gds gldpc_top_routed=7_route NUM_CORES=14``
+(fill 105 s, final stage with extraction 319 s, then the GDS). These are the
+flow's own figures on its extracted parasitics, not sign-off's:
+
+.. code-block:: text
+
+   worst slack max -51.3     (SS; TNS -211.5 ps)
+     u_east/u_lane2/channel_rows[133] to u_station4/in_channel[5]: the capture
+     clock comes through u_station4's read gate, hung behind two delay buffers
+     and three repeaters, with its leaf at 1,446.5 ps in the next cycle
+   worst hold -13.8          (FF; u_west/u_lane1/channel_rows[239] to u_sequencer/tile_final)
+   cells: 52224, 410 SLVT (0.8%, limit 25%)
+
+The routing ECO, which repairs on the extracted routes, has not run on this
+top.
 
 What it decided
 ---------------
@@ -189,7 +210,8 @@ What it decided
   reroute leaves -0.2 ps at FF.
 * B goes to detailed route (14 threads, alone on the machine), with its
   setup miss of -40.6 ps left to the routing ECO; the route of 1aed8f9's
-  tree was stopped for it.
+  tree was stopped for it. B routes to zero violations in 2 h 30 min, and
+  reads -51.3 ps setup and -13.8 ps hold on its extraction before the ECO.
 * The end zones' far channels stay late by 40 to 60 ps at global route:
   their wires cross one or two SRAM columns, with detours that the tree's
   placement estimate does not see. Copies at the taps' borders (C) halve

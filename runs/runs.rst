@@ -352,11 +352,11 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 51,685; 53,545
    * - `Top, clock gates by region <gldpc_top_gate_regions.rst>`_
-     - global route on the tile's final views (B); C's global route stopped with 10 overflow edges
-     - \-40.6 (global route, B)
-     - \-47.9
-     - \-0.2 (global route, B: 507 hold buffers, then the last reroute)
+     - B: global route on the tile's final views, detailed route, fill, final and GDS without the routing ECO; C's global route stopped with 10 overflow edges
+     - \-40.6 (global route, B); \-51.3 (B's final stage, extracted)
+     - \-47.9; \-211.5
+     - \-0.2 (global route, B: 507 hold buffers); \-13.8 (final stage, FF)
      - 0 (B); 10 (C)
-     - \-
+     - 0 router markers (B)
      - \-
      - 52,224 (B)
