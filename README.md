@@ -34,8 +34,11 @@ clock wires get a repeater on each side of a macro crossing (record "Top,
 clock gates by region"). Placed again on the tile's final views, the top
 of commit 1cb5e53 reaches global route without overflow, with every clock
 gate's pin at 31.7 ps of slew or less, hold repaired to -0.2 ps and setup
-at -40.6 ps on one SRAM read path; it is in detailed route. Its routing
-ECO and sign-off are not run.
+at -40.6 ps on one SRAM read path. It routes to zero router violations
+(2 h 30 min at 14 threads), and before its routing ECO the flow's final
+stage reads setup -51.3 ps at SS and hold -13.8 ps at FF on its own
+extraction (record "Top, clock gates by region"). Its routing ECO and
+sign-off are not run.
 
 ## Targets and results
 
@@ -109,9 +112,10 @@ Open:
   (record "Top, clock gates by region"). A variant that also copies gates
   at the trunk taps' borders halved the spread on the placement estimate,
   but its global route left 10 overflow edges at two tile-row corners and
-  its repair crawled; it is not in the committed stage. Then: detailed
-  route (running), the routing ECO, one whole sign-off run, flat timing and
-  the top's own checks. The detailed route of the previous tree was
+  its repair crawled; it is not in the committed stage. Routed with zero
+  violations, the top reads -51.3 ps setup and -13.8 ps hold in the flow's
+  final report before its routing ECO. Then: the routing ECO, one whole
+  sign-off run, flat timing and the top's own checks. The detailed route of the previous tree was
   stopped near its end to free the machine for this one. The last routed
   top (commit 42fd47b) broke the clock limits (282 pins over 60 ps at TT,
   port registers up to 63.4 ps from their mean) and was functionally
