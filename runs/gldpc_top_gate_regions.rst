@@ -201,6 +201,33 @@ flow's own figures on its extracted parasitics, not sign-off's:
 The routing ECO, which repairs on the extracted routes, has not run on this
 top.
 
+Sign-off's timing checks on it
+------------------------------
+
+``signoff run signoff/gldpc_top.toml --only slack,clocks,electrical -j 14``
+from the worktree of commit 1cb5e53 on B's final database and GDS
+(``build/signoff/top_b_timing`` in B's build folder, 2,949 s), with the
+tile's final views:
+
+.. code-block:: text
+
+   OPEN  slack       37 of 42 items passed
+         setup/func/SS  -51.3 ps, 13 of 24,171 endpoints, TNS -211.5 ps (same path as the flow's report)
+         hold/func/FF   -13.8 ps, 15 endpoints (u_west/u_lane1/channel_rows[239] to u_sequencer/tile_final/SI),
+         hold/func/TT   -5.4 ps, 1 endpoint; the same in shift; SS met
+   OPEN  clocks      13 of 16 items passed: clock pin slew passes at every corner;
+         port registers from their mean: 70.0 ps SS (limit 47.05; u_packer/in_data_q[29], 133 of 208 over),
+         65.4 TT, 65.0 FF
+   OPEN  electrical  7 of 13 items passed: signal slew 37 pins over 320 ps at SS, 2 at TT and FF, worst
+         u_east/u_lane3/channel_rows[14]/D 621.1 ps and u_west/u_lane1/u_read_gate/u_icg_region_6/SE 490.2 ps
+
+The last routed top (commit 42fd47b) had 282 clock pins over 60 ps at TT;
+this one has none. The port registers' spread is the one clock figure left
+over its limit: the input registers of u_packer at the west end come 70 ps
+after the mean. The gate copy u_icg_region_6 of u_west/u_lane1's read gate
+takes its test enable on a long net, which the copies lengthen.
+
+
 What it decided
 ---------------
 

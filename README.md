@@ -37,8 +37,11 @@ gate's pin at 31.7 ps of slew or less, hold repaired to -0.2 ps and setup
 at -40.6 ps on one SRAM read path. It routes to zero router violations
 (2 h 30 min at 14 threads), and before its routing ECO the flow's final
 stage reads setup -51.3 ps at SS and hold -13.8 ps at FF on its own
-extraction (record "Top, clock gates by region"). Its routing ECO and
-sign-off are not run.
+extraction. Sign-off's slack, clocks and electrical checks on it agree
+(SIGNOFF PARTIAL): no clock pin over the 60 ps slew limit, port registers
+up to 70.0 ps from their mean (limit 47.05), 37 signal pins over 320 ps at
+SS (record "Top, clock gates by region"). Its routing ECO and whole
+sign-off run are not run.
 
 ## Targets and results
 
