@@ -73,7 +73,9 @@ Clocks and resets at the boundary
    * - hclk
      - 400 MHz (2.5 ns), 100 MHz in shift
      - AHB-Lite clock. It has no phase relation to clk, and the design
-       assumes none.
+       assumes none. No other frequency is supported in functional
+       operation, because the crossings' reset stretch and quiet periods
+       are counted for 2.5 ns.
    * - rst_n
      - asynchronous, active low
      - May be asserted and released at any time. It is released inside

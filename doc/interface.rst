@@ -45,7 +45,8 @@ BUFx4_ASAP7_75t_L driver and a 5 fF load.
      - 1
      -
      -
-     - Fabric clock, 2.5 ns (400 MHz), asynchronous to clk
+     - Fabric clock, 2.5 ns (400 MHz), asynchronous to clk. No other
+       frequency is supported in functional operation.
    * - hresetn
      - in
      - 1
@@ -286,9 +287,11 @@ clk reset alone
   reset drops, as an input beat that is discarded or as the last beat of a cut
   output codeword. Everything in the engine is dropped: a codeword being
   loaded, those being decoded and one being sent, which stops without out_last
-  and is not sent again. After rst_n rises, in_ready rises within the reset
-  latency (latency table), and the next beat taken is beat 0 of a new
-  codeword. out_valid stays low until the first codeword loaded after the
+  and is not sent again. If the beat that passes at the edge where out_valid
+  falls is beat 511, the codeword has left whole, and its count may be lost.
+  A count that has not yet reached CORRECTED may be lost. After rst_n rises,
+  in_ready rises within the reset latency (latency table), and the next beat
+  taken is beat 0 of a new codeword. out_valid stays low until the first codeword loaded after the
   reset comes out. The registers keep their values, and register accesses go
   on normally during the reset. The current register values reach the engine
   again after the reset, and no codeword starts before they have.
@@ -301,7 +304,8 @@ hclk reset alone
   cross-reset latency after the first hclk edge with hresetn low uses the reset
   values or later writes, and earlier codewords may use either. A corrected
   count that has not yet crossed is lost, so CORRECTED reads 0 until the count
-  of the next codeword sent arrives.
+  of the next codeword sent arrives. The counts of codewords whose out_last
+  beat passes while hresetn is low are lost too.
 
 Both at once
   The results add up. The engine is empty, the registers are at their reset
@@ -348,7 +352,7 @@ clocks, the order is free, and either result is correct.
      - The read returns the value held during its data phase, old or new.
        Order free.
    * - Transfer whose address phase ends at an edge with hresetn low
-     - No effect.
+     - No effect. hrdata is 0 in the next cycle.
    * - Write whose data phase ends at the first edge with hresetn low
      - The reset wins, and the register takes its reset value.
    * - Read whose data phase ends at the first edge with hresetn low
@@ -367,8 +371,8 @@ clocks, the order is free, and either result is correct.
    * - hresetn during a codeword
      - See hclk reset alone.
    * - in_last early, late or missing
-     - See input stream. The codeword is dropped, and other codewords are not
-       affected.
+     - See input stream. The codeword is dropped. After a missing in_last the
+       next codeword is dropped as well.
    * - out_ready low while both channel banks are full
      - in_ready stays low. No data are lost.
 
@@ -401,7 +405,7 @@ table gives the planned bound, which the RTL must meet.
      - planned bound
    * - in_last of a kept codeword to in_ready high again, engine idle and
        configured
-     - at most 5 clk cycles
+     - at most 5 clk rising edges after the edge that takes the in_last beat
      - planned bound
    * - in_last to out_last, engine idle, four iterations, both streams at
        full rate
@@ -531,7 +535,8 @@ cycles with in_valid high, and in_first high with chunk 0 only. in_final and
 cfg_magnitude are sampled with chunk 0 and apply to the whole component.
 Components may follow each other back to back, a new chunk 0 right after the
 previous chunk 3, or with gaps of any length. in_valid does not drop inside a
-component, and the top presents nothing else.
+component, and the top presents nothing else. While in_valid is low, in_first
+is low and the other inputs are ignored.
 
 A chunk presented in cycle ``c`` comes out in cycle ``c + 14``, with out_valid
 high for the four result chunks in turn. out_decision and out_corrected carry

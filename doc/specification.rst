@@ -430,8 +430,11 @@ The next codeword starts at cycle 64 of the final pass, so one codeword takes
 (``16384 * 1.0625 GHz / 652``). The requirement is 672 cycles (25.9 Gb/s).
 Input (512 beats) and output (512 beats) fit within the 652 cycles, so
 neither stream sets the rate at four iterations. At one to three iterations
-(148, 316 and 484 cycles of passes) the streams do, at a little over 512
-cycles per codeword.
+(148, 316 and 484 cycles of passes) the output sets the rate at 588 cycles per
+codeword, because of the hard-decision hand-over below. The next final pass
+waits for the buffer's last read of this codeword, and the buffer reads a
+codeword only after its final pass has written its last decision, so each
+codeword costs its 512 output beats and about 76 cycles of final pass.
 
 The figure that the testbench reports, ``FIGURE cycles_per_codeword``, is the
 largest spacing in clk cycles between successive ``out_last`` beats (cycles in
@@ -538,7 +541,7 @@ Number formats
      - 0 to 7
 
 ``TP`` is the number of test patterns (the tile parameter TEST_PATTERNS, 4, 8
-or 16, default 8) and ``Q = log2(TP)``.
+or 16, default 16) and ``Q = log2(TP)``.
 
 Decoding one component
 ~~~~~~~~~~~~~~~~~~~~~~
