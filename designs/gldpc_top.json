@@ -22,6 +22,8 @@
       "+test=in_last",
       "+test=reset_clk",
       "+test=reset_hclk",
+      "+test=reset_hclk_stream",
+      "+test=in_valid_gaps",
       "+test=registers",
       "+test=magnitude",
       "+test=iterations +clk_ns=5.3"

@@ -163,15 +163,14 @@ beats with in_last on the last one loses those 300 beats, and its next beat
 starts a new one.
 
 in_ready is high whenever the engine is out of reset and the loading bank can
-take beats, except around beat 511. It is low in the cycle after beat 511 is
-taken. When that beat carries in_last, in_ready stays low until the codeword
-starts decoding. When it does not, the codeword is dropped and in_ready is high
-again in the next cycle. While beat 511 is due and no beat is offered, in_ready
-is high and low in turn, because the port registers cannot tell in time
-whether the next beat completes the bank. When the engine
-is busy this is until the running codeword reaches cycle 64 of its final pass,
-and when the engine is idle and configured it rises again within the bound in
-the latency table below.
+take beats. It falls at the edge that takes beat 511, so it is low in the
+cycle after, and it stays high while beat 511 is due and not offered. When
+beat 511 carries in_last, in_ready stays low until the codeword starts
+decoding. When it does not, the codeword is dropped and in_ready is high again
+in the next cycle. After a kept codeword, when the engine is busy, in_ready
+is low until the running codeword reaches cycle 64 of its final pass, and
+when the engine is idle and configured it rises again within the bound in the
+latency table below.
 
 
 Output stream
@@ -299,8 +298,9 @@ clk reset alone
 hclk reset alone
   While hresetn is low no transfer has any effect, hreadyout stays high and
   hresp OKAY. ITERATIONS and MAGNITUDE return to 4 and CORRECTED to 0. The
-  streams go on. A codeword already decoding finishes with the configuration
-  it started with. A codeword whose in_last beat is transferred more than the
+  streams go on at their normal rate, and codewords that start while hresetn
+  is low are decoded with these reset values. A codeword already decoding
+  finishes with the configuration it started with. A codeword whose in_last beat is transferred more than the
   cross-reset latency after the first hclk edge with hresetn low uses the reset
   values or later writes, and earlier codewords may use either. A corrected
   count that has not yet crossed is lost, so CORRECTED reads 0 until the count
@@ -309,7 +309,9 @@ hclk reset alone
 
 Both at once
   The results add up. The engine is empty, the registers are at their reset
-  values, and the engine takes them after both resets end.
+  values, and the engine takes them after both resets end. This also holds
+  when hresetn falls after rst_n has risen but before the registers sent after
+  the clk reset have reached the engine.
 
 Resets of either domain may overlap in any way, and the order in which they
 end is free. rst_n has no minimum width beyond that of the synchronizer's

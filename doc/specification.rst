@@ -947,12 +947,12 @@ hresetn (hclk domain)
   budget of the other AHB-Lite inputs. It has no synchronizer, so a transfer
   in the first cycle after hresetn rises is taken. A reset of hclk alone sets
   ITERATIONS, MAGNITUDE and CORRECTED to their reset values. A codeword in
-  flight finishes with the configuration it started with. The engine clears
-  its copy of the configuration to the same reset values at the clk edge
-  where the synchronized reset arrives. A codeword that starts in the next
-  clk cycle, before the engine's valid flag has followed, takes these reset
-  values. Later codewords start only once the reset values (or later writes)
-  have crossed.
+  flight finishes with the configuration it started with. The engine loads
+  the same reset values into its copy of the configuration at every clk edge
+  where the synchronized reset is seen, and keeps its valid flag, so the
+  engine goes on decoding while hresetn is low, with 4 iterations and
+  magnitude 4. After hresetn rises the registers are sent again, and later
+  writes follow as usual.
 
 Either reset also clears the crossing flip-flops of the other domain, as
 described next, and the interface description gives what is seen at the ports
@@ -989,11 +989,12 @@ Resets across the crossing
   and clears that domain's crossing flip-flops, apart from the senders'
   acknowledge synchronizers, so both ends restart from the idle state
   together. A clk reset also clears the engine's valid flag for the
-  configuration, and so does an hclk reset through its synchronized copy.
-  After a reset of either domain ends, the hclk side sends the current
-  registers once, and the engine starts no codeword until they have arrived,
-  apart from the one cycle after an hclk reset given above.
-  This also gives the engine a known configuration at power-up. The clk side
+  configuration. An hclk reset does not, since its synchronized copy holds
+  the engine's configuration at the reset values, which are what the
+  registers hold. After a reset of either domain ends, the hclk side sends the
+  current registers once. After a clk reset the engine starts no codeword
+  until they have arrived, which also gives the engine a known configuration
+  at power-up. The clk side
   stretches its reset to eight clk cycles (three hclk periods) on the way to
   the hclk synchronizer, so even a short rst_n pulse reaches the hclk side.
   hresetn lasts at least one hclk cycle, which the clk side always samples.
@@ -1009,9 +1010,9 @@ Neither reset reaches the other domain asynchronously. Each enters it only at
 the data input of a sync_cell, whose two flip-flops have a synchronous reset,
 so the synchronized copy changes only at an edge of the receiving clock. The
 sequencer and the register block keep running through a reset of the other
-domain, and every crossing flip-flop that they read, the engine's valid flag
-included, is cleared at the same edge. A codeword therefore never starts with
-a configuration that is only partly cleared. reset_sync is cleared
+domain, and every crossing flip-flop that they read is cleared, or loaded
+with its reset value, at the same edge. A codeword therefore never starts with
+a configuration that is only partly reset. reset_sync is cleared
 asynchronously and serves rst_n in the clk domain only, because its output
 would clear the other domain's crossing flip-flops at any phase of that
 domain's clock. The held copies of both crossings have no reset and change

@@ -35,6 +35,10 @@ module gldpc_top_tb;
     localparam int SETTLE_CYCLES = 200;
     localparam int COUNT_HCLK_CYCLES = 400;
     localparam int STALL_CYCLES = 2000;
+    localparam int BEAT_511_WAIT_CYCLES = 2;
+
+    // Codewords that stream in and out during the long hclk reset
+    localparam int STREAM_CODEWORDS = 5;
 
     // Steady-state codeword spacing at four iterations, and the throughput goal
     localparam int SCHEDULE_SPACING = 652;
@@ -334,8 +338,9 @@ module gldpc_top_tb;
     bit start_timed = 1'b0;
     int waiting_since = 0;
     int waiting_ordinal = 0;
-    int ready_low_cycles = 0;
     bit beat_511_taken = 1'b0;
+    int beat_511_offered = -1;
+    int beat_511_wait_longest = 0;
     int settle_cycle = 0;
 
     task automatic codeword_kept(input int vector, input int iterations, input int magnitude);
@@ -406,6 +411,14 @@ module gldpc_top_tb;
     int ready_mode = READY_LOW;
     int ready_percent = 100;
 
+    // A steady source holds a refused beat on the bus, and the other two drop in_valid as they like
+    localparam int SOURCE_STEADY = 0;
+    localparam int SOURCE_ALTERNATE = 1;
+    localparam int SOURCE_FOLLOW = 2;
+
+    int source_mode = SOURCE_STEADY;
+    bit follow_paused = 1'b0;
+
     // clk-domain sampling, checks and next inputs
     //
     // Outputs are sampled at the falling edge and inputs are driven shortly after the rising edge.
@@ -459,7 +472,8 @@ module gldpc_top_tb;
         held_valid = 1'b0;
         idle_ready_cycles = 0;
         bank_waiting = 1'b0;
-        ready_low_cycles = 0;
+        beat_511_offered = -1;
+        follow_paused = 1'b0;
         release_reported = 1'b0;
     endtask
 
@@ -488,6 +502,11 @@ module gldpc_top_tb;
             codewords_out++;
             out_last_cycle.push_back(clk_cycle);
             count_last_ns[board_ordinal[0]] = $realtime;
+
+            // A count sent while hresetn is low never reaches CORRECTED
+            if (!hresetn) begin
+                count_expected[board_ordinal[0]] = -1;
+            end
             void'(board_vector.pop_front());
             void'(board_config.pop_front());
             void'(board_iterations.pop_front());
@@ -497,7 +516,7 @@ module gldpc_top_tb;
     endtask
 
     // in_ready is low from the cycle after the in_last of a kept codeword until that codeword starts,
-    // and high at every other time out of reset, except for one cycle next to beat 511.
+    // and high at every other time out of reset, except in the cycle after beat 511 of a dropped codeword.
     task automatic check_in_ready;
         if (edges_since_release < RESET_RELEASE_EDGES) begin
             if (in_ready !== 1'b0) begin
@@ -514,23 +533,40 @@ module gldpc_top_tb;
                 fail($sformatf("in_ready still low %0d cycles after in_last of codeword %0d on an idle, configured engine (bound %0d)",
                                clk_cycle - waiting_since, waiting_ordinal, START_LATENCY_CYCLES));
             end
-        end else if (in_ready !== 1'b1) begin
-            if (((pack_count == BEATS - 1 && !pack_discard) || beat_511_taken) && ready_low_cycles == 0) begin
-                ready_low_cycles = 1;
-            end else if (edges_since_release == RESET_LATENCY_EDGES) begin
+        end else if (in_ready !== 1'b1 && !beat_511_taken) begin
+            if (edges_since_release == RESET_LATENCY_EDGES) begin
                 fail($sformatf("in_ready still low %0d rising edges after rst_n release (bound %0d)",
                                edges_since_release, RESET_LATENCY_EDGES));
+            end else if (edges_since_release > RESET_LATENCY_EDGES && pack_count == BEATS - 1 && !pack_discard) begin
+                fail($sformatf("in_ready low while beat 511 is due (in_valid %b)", in_valid));
             end else if (edges_since_release > RESET_LATENCY_EDGES) begin
                 fail($sformatf("in_ready low with the loading bank free, %0d beats of the codeword taken", pack_count));
             end
-        end else begin
-            ready_low_cycles = 0;
         end
         if (in_ready === 1'b1 && !release_reported) begin
             release_reported = 1'b1;
             $display("in_ready first high %0d rising edges after rst_n release", edges_since_release);
         end
     endtask
+
+    // Whether the source offers its next beat in the coming cycle. The follow source raises in_valid only
+    // after a cycle in which it saw in_ready high, and holds beat 511 back for one cycle.
+    function automatic bit source_offers;
+        if (job_vector.size() == 0 || (job_serial[0] == hold_job && drive_beat == hold_beat)) begin
+            return 1'b0;
+        end
+        case (source_mode)
+            SOURCE_ALTERNATE: return !in_valid;
+            SOURCE_FOLLOW: begin
+                if (drive_beat == BEATS - 1 && !follow_paused) begin
+                    follow_paused = 1'b1;
+                    return 1'b0;
+                end
+                return in_ready === 1'b1;
+            end
+            default: return $urandom_range(99) >= job_gap[0];
+        endcase
+    endfunction
 
     always @(negedge clk) begin : clk_sample
         bit input_transfer;
@@ -574,8 +610,24 @@ module gldpc_top_tb;
             check_in_ready();
         end
         beat_511_taken = input_transfer && !pack_discard && pack_count == BEATS - 1;
+
+        // Wait of beat 511 from its first offer
+        if (rst_n && in_valid && !pack_discard && pack_count == BEATS - 1) begin
+            if (beat_511_offered < 0) begin
+                beat_511_offered = clk_cycle;
+            end
+            if (input_transfer && clk_cycle - beat_511_offered > beat_511_wait_longest) begin
+                beat_511_wait_longest = clk_cycle - beat_511_offered;
+            end
+        end
+        if (beat_511_taken) begin
+            beat_511_offered = -1;
+        end
         if (input_transfer) begin
             beats_accepted++;
+            if (drive_beat == BEATS - 1) begin
+                follow_paused = 1'b0;
+            end
             packer_accept(job_serial[0], drive_beat, in_last);
             drive_beat++;
             if (drive_beat == job_beats[0]) begin
@@ -629,11 +681,10 @@ module gldpc_top_tb;
             held_valid = 1'b0;
         end
 
-        // Next beat: a beat that was not taken stays on the bus unchanged
-        if (in_valid && !input_transfer && job_vector.size() != 0) begin
+        // Next beat
+        if (source_mode == SOURCE_STEADY && in_valid && !input_transfer && job_vector.size() != 0) begin
             next_in_valid = 1'b1;
-        end else if (job_vector.size() != 0 && !(job_serial[0] == hold_job && drive_beat == hold_beat)
-                     && $urandom_range(99) >= job_gap[0]) begin
+        end else if (source_offers()) begin
             next_in_valid = 1'b1;
             next_in_data = channel_mem[job_vector[0] * BEATS + (drive_beat % BEATS)][127:0];
             next_in_last = (drive_beat == job_last[0]);
@@ -1410,6 +1461,98 @@ module gldpc_top_tb;
         finish_run();
     endtask
 
+    // hresetn held low across several codeword starts while codewords stream in back to back
+    task automatic run_reset_hclk_stream;
+        int reset_cycle;
+        int reset_hclk_cycle;
+        int spacing;
+
+        require_distinct(vector_at(17), 2, 7, 4, 4);
+        require_distinct(vector_at(17), 2, 7, 2, 4);
+        require_distinct(vector_at(17), 2, 7, 4, 7);
+        for (int i = 18; i < 24; i++) begin
+            require_distinct(vector_at(i), 4, 4, 2, 7);
+            require_distinct(vector_at(i), 4, 4, 2, 4);
+            require_distinct(vector_at(i), 4, 4, 4, 7);
+        end
+        require_distinct(vector_at(24), 3, 2, 4, 4);
+        watchdog_cycles = clk_cycle + 14000;
+        ready_mode = READY_HIGH;
+        release_reset();
+        count_watch = 1'b1;
+        configure(2, 7);
+        send_codeword(vector_at(17), 2, 7, 0);
+        wait_jobs(jobs_pushed, 1000, "codeword before the reset");
+        wait_started(100, "codeword before the reset");
+
+        // hresetn falls while that codeword decodes, and the next codewords follow from the next clk cycle on
+        count_pause();
+        assert_hreset();
+        reset_cycle = clk_cycle;
+        reset_hclk_cycle = hclk_cycle;
+        for (int i = 18; i < 18 + STREAM_CODEWORDS; i++) begin
+            send_codeword(vector_at(i), 4, 4, 0);
+        end
+        wait_outputs(1 + STREAM_CODEWORDS, STREAM_CODEWORDS * 700 + 2500, "codewords sent while hresetn is low");
+
+        // Spacing from the third codeword on, with both streams at full rate
+        for (int i = 3; i <= STREAM_CODEWORDS; i++) begin
+            spacing = out_last_cycle[i] - out_last_cycle[i-1];
+            if (spacing != SCHEDULE_SPACING) begin
+                fail($sformatf("codeword %0d, decoded while hresetn is low: out_last spacing %0d, the schedule gives %0d",
+                               i, spacing, SCHEDULE_SPACING));
+            end
+        end
+        $display("%0d codewords out while hresetn was low for %0d clk cycles (%0d hclk cycles), out_last spacing %0d",
+                 STREAM_CODEWORDS + 1, clk_cycle - reset_cycle, hclk_cycle - reset_hclk_cycle,
+                 out_last_cycle[STREAM_CODEWORDS] - out_last_cycle[STREAM_CODEWORDS-1]);
+
+        // Registers at their reset values, with the counts sent during the reset lost
+        release_hreset();
+        check_all_registers();
+        count_watch = 1'b1;
+        send_codeword(vector_at(23), 4, 4, 0);
+        wait_jobs(jobs_pushed, 1000, "codeword after the reset");
+        configure(3, 2);
+        send_codeword(vector_at(24), 3, 2, 0);
+        wait_all(3000, "codewords after the reset");
+        finish_run();
+    endtask
+
+    // Sources that drop in_valid, while the packer must still take beat 511 when it is offered
+    task automatic check_beat_511_wait(input string what);
+        if (beat_511_wait_longest > BEAT_511_WAIT_CYCLES) begin
+            fail($sformatf("%s: beat 511 taken %0d cycles after it was first offered (bound %0d)",
+                           what, beat_511_wait_longest, BEAT_511_WAIT_CYCLES));
+        end
+        $display("%s: beat 511 taken at most %0d cycles after it was first offered", what, beat_511_wait_longest);
+        beat_511_wait_longest = 0;
+    endtask
+
+    task automatic run_in_valid_gaps;
+        watchdog_cycles = clk_cycle + 12000;
+        ready_mode = READY_HIGH;
+        release_reset();
+        count_watch = 1'b1;
+
+        // in_valid high in every other cycle, whatever in_ready does
+        source_mode = SOURCE_ALTERNATE;
+        for (int i = 1; i <= 3; i++) begin
+            send_codeword(vector_at(i), 4, 4, 0);
+        end
+        wait_all(5000, "source alternating in_valid");
+        check_beat_511_wait("source alternating in_valid");
+
+        // in_valid only after a cycle with in_ready high, and beat 511 one cycle late
+        source_mode = SOURCE_FOLLOW;
+        for (int i = 5; i <= 7; i++) begin
+            send_codeword(vector_at(i), 4, 4, 0);
+        end
+        wait_all(4000, "source following in_ready");
+        check_beat_511_wait("source following in_ready");
+        finish_run();
+    endtask
+
     task automatic run_registers;
         int start;
 
@@ -1606,6 +1749,10 @@ module gldpc_top_tb;
             run_reset_clk();
         end else if (test_name == "reset_hclk") begin
             run_reset_hclk();
+        end else if (test_name == "reset_hclk_stream") begin
+            run_reset_hclk_stream();
+        end else if (test_name == "in_valid_gaps") begin
+            run_in_valid_gaps();
         end else if (test_name == "registers") begin
             run_registers();
         end else begin

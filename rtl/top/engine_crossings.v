@@ -1,8 +1,9 @@
 // Engine side of the configuration and corrected-count crossings.
 // The configuration arrives from the fabric side as a held word and is copied into the
 // engine's own registers, which the sequencer reads at each codeword start. The count goes
-// the other way. A reset of either domain clears the crossing flops here and marks the
-// configuration invalid until the fabric side has sent its registers again.
+// the other way. A reset of either domain clears the crossing flops here. A clk reset marks
+// the configuration invalid until the fabric side has sent its registers again, while a fabric
+// reset loads the registers' reset values, so that decoding goes on while hresetn is low.
 module engine_crossings (
     input  wire        clk,
     input  wire        rst_sync_n,
@@ -65,9 +66,15 @@ module engine_crossings (
         .load        (config_load)
     );
 
+    // The valid flag survives a fabric reset, since the registers hold their reset values
+    // while hresetn is low. After a clk reset the synchronized fabric reset stays low for two
+    // more cycles, and the flag stays clear until the registers have been sent again.
     always @(posedge clk) begin
-        if (crossing_reset) begin
+        if (reset) begin
             config_valid      <= 1'b0;
+            config_iterations <= 3'd4;
+            config_magnitude  <= 3'd4;
+        end else if (!fabric_running) begin
             config_iterations <= 3'd4;
             config_magnitude  <= 3'd4;
         end else if (config_load) begin

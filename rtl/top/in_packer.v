@@ -1,8 +1,8 @@
 // Input packer. Beats from the demapper are registered at the port, counted and checked
 // against in_last, and steered as half blocks to the channel bank being loaded, lane groups
 // 0 and 1 to the west end zone and lane groups 2 and 3 through a forward register to the
-// east. in_ready drops one cycle ahead of a possible beat 511, so that no beat is taken
-// while both banks hold codewords.
+// east. in_ready falls at the edge that takes beat 511, so that no beat is taken while both
+// banks hold codewords.
 module in_packer (
     input  wire         clk,
     input  wire         rst_sync_n,
@@ -116,11 +116,14 @@ module in_packer (
 
     // in_ready takes the synchronizer output as well as the local reset, so that it drops at
     // the first clk edge after rst_n falls, one cycle before the rest of the packer.
+    // The port's own in_valid tells whether beat 511 passes at this edge, because the count
+    // learns of a transfer one cycle late. Without it in_ready would toggle while beat 511 is
+    // due and could miss a source that toggles in the opposite phase.
     always @(posedge clk) begin
         if (!rst_sync_n || reset) begin
             in_ready <= 1'b0;
         end else begin
-            in_ready <= !load_full_next && !(in_ready && !discard_next && (beat_index_next == 9'd511));
+            in_ready <= !load_full_next && !(in_valid && in_ready && !discard_next && (beat_index_next == 9'd511));
         end
     end
 
