@@ -576,7 +576,8 @@ Modes
    * - shift
      - 10 ns
      - 10 ns
-     - scan_en = 1, scan_mode = 1
+     - scan_en = 1, scan_mode = 1, clock gates' SE = 0 (integration notes,
+       section Constraints by mode)
 
 
 Power grid

@@ -197,17 +197,6 @@ if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated register
-# untimed in shift. The gates' own SE pins are therefore held at 0, so they pass the clock under their
-# functional enable, while the scan flops still see scan_en at 1.
-if {$mode eq "shift"} {
-    set gate_enables {}
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-        lappend gate_enables [get_pins [get_full_name $cell]/SE]
-    }
-    set_case_analysis 0 $gate_enables
-    suppress_msg 1521
-}
 set setup_messages [capture { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }]
 if {[string trim $setup_messages] ne ""} {
     problem "check_setup: [lindex [split [string trim $setup_messages] \n] 0]"

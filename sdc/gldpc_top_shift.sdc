@@ -26,6 +26,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Clock gates
+# OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, which would leave every gated
+# register untimed in shift. The gates' own SE pins are held at 0 instead, so that they pass the clock
+# under their functional enable with the same delay, while the scan flops still see scan_en at 1.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+set_case_analysis 0 $gate_enables
+
 # Drive and load
 # The hand-off views are written with ::timing_views set, because write_timing_model would add the driving
 # cell's delay to every arc of the view.
