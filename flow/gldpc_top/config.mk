@@ -27,10 +27,12 @@ export ABC_AREA = 0
 # Hardened tile and SRAMs
 # Synthesis maps at the slow corner, so the tile's slow view serves. The SRAM has a typical view only.
 # TILE_VIEWS can point the top at a copy of the tile's views. A relative path counts from the project.
+# TILE_VIEWS itself is left as given, because ORFS unsets every variable that a makefile has overridden
+# before it calls itself again, and its synthesis step would then fall back to the default folder.
 TILE_VIEWS ?= build/gldpc_tile/views
-override TILE_VIEWS := $(if $(filter /%,$(TILE_VIEWS)),$(TILE_VIEWS),$(PROJECT_ROOT)/$(TILE_VIEWS))
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_VIEWS)/gldpc_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)/gldpc_tile_slow.lib
+tile_view_dir = $(if $(filter /%,$(TILE_VIEWS)),$(TILE_VIEWS),$(PROJECT_ROOT)/$(TILE_VIEWS))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(tile_view_dir)/gldpc_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(tile_view_dir)/gldpc_tile_slow.lib
 
 # Hierarchy
 # Modules are kept so that cell names carry their unit (u_west, u_station3, ...) for the floorplan.
