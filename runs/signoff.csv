@@ -4,7 +4,7 @@ gldpc_tile,cell_area_um2,4736.28
 gldpc_tile,core_area_um2,7096.38
 gldpc_tile,die_area_um2,7505.9
 gldpc_tile,excepted_endpoints,0
-gldpc_tile,exceptions,4
+gldpc_tile,exceptions,5
 gldpc_tile,hold_slack_ns,0.005894
 gldpc_tile,period_ns,0.941
 gldpc_tile,power_mw,13.9583

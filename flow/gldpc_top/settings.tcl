@@ -138,7 +138,10 @@ set layer_adjustment 0.25
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set overflow_rounds 15
+# The router's extra rounds against overflow, capped for time in global_route.tcl. The top of commit
+# ee753ba needed 16 of them to clear its last 18 overflow units at the east tile row's corner and over the
+# east SRAM column.
+set overflow_rounds 25
 # Setup repair on the guides stops after this many iterations. With the branches as leveled by the tree,
 # it swung between -168 and -581 ps over 365 iterations. Hold repair there was off while the end zones'
 # clock arms were detoured by the router: 1,471 endpoints missed hold by up to 105 ps on the guides, and

@@ -11,44 +11,34 @@ levels, gldpc_tile (eight instances) and gldpc_top.
 
 ![Placed top: eight tiles in two mirrored rows around the spine, SRAM columns at both ends](runs/gldpc_top_place.png)
 
-**Status: not signed off.** The tile is routed with no router marker; its
-sign-off gives SIGNOFF OPEN with 24 checks passed, among them setup and hold
-at every corner and mode, signal slew, routing, DRC, LVS, IR drop, power,
-gate-level simulation and equivalence; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Open on the pending list: 3 clock
-pins at 60.756 ps against the 60 ps slew limit at TT, on one leaf, and the
-mutant score. The same figures came again from a rebuild on an empty build
-folder at commit 1aed8f9; a shorter far-register reach in the routing ECO
-was tried and made the clock pins worse (record "Tile, far-register reach
-of 25 um"). The top is not routed at this commit. Its routed rebuild of
-commit 42fd47b was found functionally wrong (the tree stage's scan reorder,
-since mended and checked in the stage; record "Top, detailed route of the
-rebuild and its sign-off run"), and the tree stage has since been changed
-three times for its clocks: leaves cut to the 40 um cluster diameter,
-repeaters on the clock gates' hung wires, and repeaters on the tree
-builder's far branches (records "Top, tree leaves cut to the cluster
-diameter", "Top, repeaters on the clock gates' wires", "Top, far branches
-of the tree builder"), and a fourth time at commit 1cb5e53: a clock gate
-whose registers lie across an SRAM column gets a copy for each side, and
-clock wires get a repeater on each side of a macro crossing (record "Top,
-clock gates by region"). Placed again on the tile's final views, the top
-of commit 1cb5e53 reaches global route without overflow, with every clock
-gate's pin at 31.7 ps of slew or less, hold repaired to -0.2 ps and setup
-at -40.6 ps on one SRAM read path. It routes to zero router violations
-(2 h 30 min at 14 threads), and before its routing ECO the flow's final
-stage reads setup -51.3 ps at SS and hold -13.8 ps at FF on its own
-extraction. Sign-off's slack, clocks and electrical checks on it agree
-(SIGNOFF PARTIAL): no clock pin over the 60 ps slew limit, port registers
-up to 70.0 ps from their mean (limit 47.05), 37 signal pins over 320 ps at
-SS (record "Top, clock gates by region"). Its routing ECO and whole
-sign-off run are not run.
+**Status: not signed off.** Commit ee753ba changed the top's RTL, so that
+decoding goes on while hresetn is low and in_ready falls only at the edge that
+takes beat 511, and commit b145f23 holds every clock gate's SE pin at 0 in
+both shift SDCs, so that the scan links of gated registers are timed. The
+tile's RTL is unchanged. Both levels were built again from an empty build
+folder on these commits (record "Tile and top, rebuild for the stream and
+reset mends"). The tile came out as before and its sign-off gives SIGNOFF
+OPEN with 24 checks passed, among them setup and hold at every corner in
+both modes, signal slew, routing, DRC, LVS, IR drop, power, gate-level
+simulation and equivalence (figures in [runs/signoff.csv](runs/signoff.csv)).
+Open on the pending list: 3 clock pins at 60.756 ps against the 60 ps slew
+limit at TT, on one leaf, and the mutant score. The top's function run on
+the new RTL passes (eleven bench runs, coverage 100% of lines and 99.5% of
+branches, mutants 28 of 30). The new top reaches global route without
+overflow (setup -40.0 ps at SS on one path, hold met at FF) and is in
+detailed route. It is not routed at this commit, and the routed figures below that name the top come from
+earlier trees and the earlier RTL (commit 1cb5e53: zero router violations,
+and before its routing ECO setup -51.3 ps at SS, hold -13.8 ps at FF, no
+clock pin over 60 ps and port registers up to 70.0 ps from their mean;
+record "Top, clock gates by region").
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
-figures come from the scripts of commit 1aed8f9 (the same as those of commit
-59b1c97), the first top's routed
+figures come from commit eb5212e, on a tile rebuilt from an empty build
+folder, and are those of commits 1aed8f9 and 59b1c97 to the last digit; the
+first top's routed
 figures from those of commit 687bc9d (commit a36d909 up to global route),
 and the rebuilt top's routed figures from commit 42fd47b (its tree stage
 mended afterwards in commit df27301).
@@ -76,13 +66,13 @@ mended afterwards in commit df27301).
 | LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
 | Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
 | Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of the first pass and on the rebuilt top's tree netlist with the routed tile's | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top; Top, rebuild to global route on provisional tile views |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | the sign-off command's function runs on the RTL of commit c6a89a7 (build/signoff/top_function_s12, build/signoff/tile_mutants_s12); Tile, mutants after the result-register change |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | the sign-off command's function run on the RTL of commit ee753ba (top), the tile's sign-off run on commit eb5212e; Tile, mutants after the result-register change |
 | Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and bit-exact model with its vectors,
-the RTL of both levels at full size, the self-checking testbench (nine runs at
+the RTL of both levels at full size, the self-checking testbench (eleven runs at
 the top, five at the tile), the gated-clock check around it, coverage, the
 constraints of both modes with the proof behind the shift-mode exception
 (tests/formal), synthesis, scan insertion and stitching, floorplan, power
@@ -90,9 +80,11 @@ grid and placement of both levels within the timing target, the tile's
 clock tree, global route, detailed route and sign-off record, and the top's
 designed clock tree and global route without overflow. The CI test command
 (`make ci`, 12 steps) passed on a fresh clone of commit e5231e2 with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes, niced);
-later commits change the README, the run records, the pending list and the
-top's tree stage, which no CI step runs.
+set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes,
+niced), and CI passed on the landing of commit 1086702 (1,272 s). It has not
+run on commits ee753ba to this one (RTL, bench, shift SDCs, the top's
+synthesis settings, records); on them the sign-off command's function run
+of the top and the early runs of both levels pass outside CI.
 
 Open:
 
@@ -104,25 +96,19 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d in every run since, last on the RTL of
-  commit c6a89a7);
-* the top: not routed at this commit. On the tree stage of commit 1cb5e53
-  and the tile's final views it reaches global route without overflow,
-  setup -40.6 ps (u_east/u_ch1_sram3's read path, the SRAM clocked 105 ps
-  after its goal behind two SRAM columns), hold -0.2 ps at FF after 507
-  hold buffers; the clk registers arrive from 577.4 to 666.6 ps at SS on
-  the global route's parasitics, the end zones' far channels latest
-  (record "Top, clock gates by region"). A variant that also copies gates
-  at the trunk taps' borders halved the spread on the placement estimate,
-  but its global route left 10 overflow edges at two tile-row corners and
-  its repair crawled; it is not in the committed stage. Routed with zero
-  violations, the top reads -51.3 ps setup and -13.8 ps hold in the flow's
-  final report before its routing ECO. Then: the routing ECO, one whole
-  sign-off run, flat timing and the top's own checks. The detailed route of the previous tree was
-  stopped near its end to free the machine for this one. The last routed
-  top (commit 42fd47b) broke the clock limits (282 pins over 60 ps at TT,
-  port registers up to 63.4 ps from their mean) and was functionally
-  wrong;
+  same six again with signoff 1.6d in every run since, last in the tile's
+  sign-off run on commit eb5212e);
+* the top: not routed at this commit. On the RTL of commit ee753ba and the
+  tile's final views it reaches global route without overflow once the
+  router may take 25 extra rounds (it needed 16), with setup -40.0 ps at SS
+  on one path inside u_east/u_lane3 and hold met at FF (record "Tile and
+  top, rebuild for the stream and reset mends"). Its detailed route was
+  started from there. Then: the routing ECO, one whole sign-off run, flat
+  timing and the top's own checks. The port registers' clocks still spread
+  about 70 ps around their mean (limit 47.05 ps), which also leaves the new
+  in_valid to in_ready path only +34.1 ps at global route. The routed top of
+  commit 1cb5e53, on the earlier RTL, read -51.3 ps setup and -13.8 ps hold
+  before its routing ECO (record "Top, clock gates by region");
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
@@ -130,9 +116,12 @@ Open:
   follows from TEST_PATTERNS = 16 and the top's inverters and repair
   buffers.
 
-RTL freeze is declared at commit 5527642, the last RTL change (the tile's
-result registers moved off their clock gate, for port timing). Any later RTL
-change names the report, review or failing test that calls for it.
+RTL freeze is declared at commit 5527642 (the tile's result registers moved
+off their clock gate, for port timing). Any later RTL change names the
+report, review or failing test that calls for it. Commit ee753ba changes the
+top's RTL for two faults seen at the ports: decoding stopped during a long
+hclk reset, and beat 511 was never taken from a source that raised in_valid
+in the cycles where in_ready was low.
 
 ## Running it
 
