@@ -305,7 +305,8 @@ hclk reset alone
   values or later writes, and earlier codewords may use either. A corrected
   count that has not yet crossed is lost, so CORRECTED reads 0 until the count
   of the next codeword sent arrives. The counts of codewords whose out_last
-  beat passes while hresetn is low are lost too.
+  beat passes while hresetn is low are lost too, and so may be one whose
+  out_last passes within the cross-reset latency after hresetn rises.
 
 Both at once
   The results add up. The engine is empty, the registers are at their reset
