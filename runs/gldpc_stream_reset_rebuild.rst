@@ -122,12 +122,14 @@ setup -40.0 ps at SS and hold +10.0 ps at FF.
 The new path from in_valid to u_packer's in_ready register has +34.1 ps of
 setup slack at SS there (the in_valid port register +128.1 ps). Synthesis
 put in_valid at the head of a chain of three OR4x1 gates ahead of the
-register's OA31, and the register's clock arrives at 564.9 ps against the
-637.2 ps mean that the input budget counts from, so the 72 ps of skew costs
-the path more than its logic. The skew is the port-register spread that
-sign-off already measured on the top of commit 1cb5e53 (70.0 ps at SS).
-The detailed route was started from it at 14 threads
-(``make gldpc_top-route NUM_CORES=14``).
+register's OA31 (335 ps from the port to the register). The capture clock
+at the register is 564.9 ps, early and derated, against the 637.2 ps from
+which the input budget counts. A probe of the 165 stream port registers of
+u_packer and u_out_buffer on the same route (late clock arrival at SS) puts
+them at 642.2 to 685.0 ps, mean 670.8 ps, with the in_valid and in_ready
+registers the two earliest and the west input registers of in_data the
+latest. Sign-off, which counts more registers as port registers, read
+70.0 ps from the mean on the routed top of commit 1cb5e53.
 
 What is still open
 ------------------

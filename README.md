@@ -104,9 +104,10 @@ Open:
   on one path inside u_east/u_lane3 and hold met at FF (record "Tile and
   top, rebuild for the stream and reset mends"). Its detailed route was
   started from there. Then: the routing ECO, one whole sign-off run, flat
-  timing and the top's own checks. The port registers' clocks still spread
-  about 70 ps around their mean (limit 47.05 ps), which also leaves the new
-  in_valid to in_ready path only +34.1 ps at global route. The routed top of
+  timing and the top's own checks. The new in_valid to in_ready path has
+  +34.1 ps at global route. Sign-off read the port registers up to 70.0 ps
+  from their mean (limit 47.05 ps) on the routed top of commit 1cb5e53, and
+  has not read them on this one. The routed top of
   commit 1cb5e53, on the earlier RTL, read -51.3 ps setup and -13.8 ps hold
   before its routing ECO (record "Top, clock gates by region");
 * `make signoff` end to end from a clean checkout, which takes the tile and
