@@ -131,10 +131,71 @@ registers the two earliest and the west input registers of in_data the
 latest. Sign-off, which counts more registers as port registers, read
 70.0 ps from the mean on the routed top of commit 1cb5e53.
 
+Detailed route
+--------------
+
+The detailed route (``make gldpc_top-route NUM_CORES=14``) took 3,073 s
+and 26.5 GB, with 28,107, 6,360, 5,581, 535, 51, 13, 6, 5, 5 and 0
+violations (commit 1cb5e53: 9,006 s from 28,266). The routing ECO was then
+started at 8 threads, and beside it fill, final stage and GDS from the
+routed database without the ECO (``make gldpc_top-gds
+gldpc_top_routed=7_route NUM_CORES=6``), so that the routed top could be
+read. On its own extraction the final stage reads setup -43.1 ps at SS
+(TNS -355.7 ps), against -51.3 ps (TNS -211.5 ps) for the top of commit
+1cb5e53 at the same point, with 52,028 cells and 1.2% SLVT.
+
+.. image:: gldpc_top_stream_reset_route.png
+   :alt: Routed top before its routing ECO, tiles in two rows around the spine, SRAM columns at both ends
+
+``signoff run signoff/gldpc_top.toml --only slack,clocks,electrical -j 3
+--out build/signoff/top_timing_s13`` on that database (1,891 s, SIGNOFF
+PARTIAL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This top, before its routing ECO
+     - Commit 1cb5e53, before its routing ECO
+   * - setup, SS
+     - -43.1 ps on 27 of 24,170 endpoints (TNS -350.3 ps), u_east/u_lane3
+       channel_select[3] to channel_rows[146]
+     - -51.3 ps on 13 (TNS -211.5 ps)
+   * - hold, FF
+     - -7.7 ps on 19 endpoints in func, -8.1 ps on 20 in shift (rst_n to
+       u_out_buffer/reset)
+     - -13.8 ps on 15
+   * - hold, TT and SS
+     - -1.3 ps on 2 and -1.1 ps on 1 (a hard-decision write register)
+     - -5.4 ps on 1 at TT, SS met
+   * - clock pin slew
+     - none over 60 ps at any corner
+     - none over
+   * - port registers from their mean
+     - 56.6 ps at SS (18 of 208 over 47.05), 54.4 TT, 52.1 FF, worst
+       u_packer/in_data_q[19]
+     - 70.0 ps at SS (133 of 208 over)
+   * - signal slew
+     - 67 pins over 320 ps at SS, 13 at TT, 2 at FF; worst the SE pin of
+       u_east/u_lane3/u_read_gate's gate at 738.6 ps
+     - 37 at SS, 2 at TT and FF
+
+The shift sessions read the new SDC and time the gated registers' scan
+links. Every miss above is for the routing ECO, which repairs slew, setup
+and hold on the extracted routes.
+
+A make of the layout pictures, run while the routing ECO was running,
+took the default routed database (the ECO's) as its source and began a
+second ECO stage in the same folder, which was stopped after 20 minutes;
+the picture above was drawn by the picture script alone on ``9_final``.
+The stopped stage rewrote the prepared files (``7_route_prepared.*``) from
+the same inputs after the running ECO had read them, and wrote into the
+ECO's log file, so the ECO's own output is read from make's console copy.
+
 What is still open
 ------------------
 
-The top's detailed route, routing ECO, fill, final stage and GDS, its
+The top's routing ECO with fill, final stage and GDS after it, its
 whole sign-off run (which will time the gated registers in shift with the
 new SDC), scan-top, flat timing and the targets. On the tree stage's
 placement estimate the new top shift SDC already shows hold paths into

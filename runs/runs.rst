@@ -361,11 +361,11 @@ uncertainty. A dash means the stage does not give the figure.
      - \-
      - 52,224 (B)
    * - `Tile and top, rebuild for the stream and reset mends <gldpc_stream_reset_rebuild.rst>`_
-     - tile: routing ECO, GDS, sign-off (full run); top: global route on the tile's final views, detailed route started
-     - +2.9 (tile, sign-off); \-34.1 (top, global route)
-     - 0; \-34.1
-     - +5.9 (tile, sign-off, FF); met at 10 ps margin (top, global route)
+     - tile: routing ECO, GDS, sign-off (full run); top: detailed route, fill, final and GDS without the routing ECO, sign-off's slack, clocks and electrical checks
+     - +2.9 (tile, sign-off); \-34.1 (top, global route); \-43.1 (top, sign-off before the ECO)
+     - 0; \-34.1; \-350.3
+     - +5.9 (tile, sign-off, FF); met at 10 ps margin (top, global route); \-8.1 (top, sign-off before the ECO, FF shift)
      - 0 (tile); 18 at 15 rounds, 0 at 25 (top)
-     - 0 (tile: routing, DRC and LVS pass)
+     - 0 (tile: routing, DRC and LVS pass); 0 router markers (top)
      - 4,736 (tile)
      - 36,115 (tile); 52,028 (top)

@@ -24,9 +24,13 @@ simulation and equivalence (figures in [runs/signoff.csv](runs/signoff.csv)).
 Open on the pending list: 3 clock pins at 60.756 ps against the 60 ps slew
 limit at TT, on one leaf, and the mutant score. The top's function run on
 the new RTL passes (eleven bench runs, coverage 100% of lines and 99.5% of
-branches, mutants 28 of 30). The new top reaches global route without
-overflow (setup -40.0 ps at SS on one path, hold met at FF) and is in
-detailed route. It is not routed at this commit, and the routed figures below that name the top come from
+branches, mutants 28 of 30). The new top routes with zero router
+violations (51 minutes at 14 threads). Before its routing ECO, sign-off's
+slack, clocks and electrical checks read setup -43.1 ps at SS on 27
+endpoints, hold -8.1 ps at FF, no clock pin over 60 ps, port registers up
+to 56.6 ps from their mean (limit 47.05) and 67 signal pins over 320 ps at
+SS (record "Tile and top, rebuild for the stream and reset mends"). Its
+routing ECO was running at this commit. Other routed figures below that name the top come from
 earlier trees and the earlier RTL (commit 1cb5e53: zero router violations,
 and before its routing ECO setup -51.3 ps at SS, hold -13.8 ps at FF, no
 clock pin over 60 ps and port registers up to 70.0 ps from their mean;
@@ -98,18 +102,14 @@ Open:
   sign-off bench may not make (a pending row starting with 'tool:'; the
   same six again with signoff 1.6d in every run since, last in the tile's
   sign-off run on commit eb5212e);
-* the top: not routed at this commit. On the RTL of commit ee753ba and the
-  tile's final views it reaches global route without overflow once the
-  router may take 25 extra rounds (it needed 16), with setup -40.0 ps at SS
-  on one path inside u_east/u_lane3 and hold met at FF (record "Tile and
-  top, rebuild for the stream and reset mends"). Its detailed route was
-  started from there. Then: the routing ECO, one whole sign-off run, flat
-  timing and the top's own checks. The new in_valid to in_ready path has
-  +34.1 ps at global route. Sign-off read the port registers up to 70.0 ps
-  from their mean (limit 47.05 ps) on the routed top of commit 1cb5e53, and
-  has not read them on this one. The routed top of
-  commit 1cb5e53, on the earlier RTL, read -51.3 ps setup and -13.8 ps hold
-  before its routing ECO (record "Top, clock gates by region");
+* the top: routed on the RTL of commit ee753ba with zero router
+  violations, after a global route that needed 16 of the router's extra
+  rounds (the cap is now 25). Before its routing ECO it misses setup by
+  43.1 ps at SS, hold by 8.1 ps at FF, the port-register spread by 9.6 ps
+  and signal slew on 67 pins, worst the test enable of a clock gate copy at
+  738.6 ps. Then: the routing ECO, one whole sign-off run, flat timing and
+  the top's own checks (record "Tile and top, rebuild for the stream and
+  reset mends");
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
