@@ -121,7 +121,9 @@ BUFx4_ASAP7_75t_L driver and a 5 fF load on each port.
      - scan_en = 1, scan_mode = 1, and SE = 0 on every clock gate, because
        OpenSTA passes no clock edge through a gate whose SE is held at 1.
        The gates then pass the clock under their functional enable, and
-       every scan link, gated registers included, is timed.
+       every scan link, gated registers included, is timed. OpenSTA warns
+       once for each gate (STA-1521) that the case value 0 differs from
+       the 1 propagated from scan_en; those warnings are expected.
    * - Stream ports
      - in_valid, in_data, in_last, in_ready 450 ps. out_valid, out_data,
        out_last, out_ready 420 ps.

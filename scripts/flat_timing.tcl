@@ -190,6 +190,27 @@ proc ::sta::all_registers {args} {
 set sdc_messages [capture { read_sdc $sdc }]
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
+# In shift, the SDC holds every clock gate's SE pin at 0 against the 1 that scan_en propagates there, and
+# the timer warns for each such pin (STA-1521) when the SDC is read and again in check_setup. Those
+# warnings are expected, and only those: this returns the other lines of a message text.
+proc unexpected_lines {text} {
+    set other {}
+    foreach line [split $text \n] {
+        if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)/SE\.$} \
+                $line -> gate]} {
+            set cell [get_cells -quiet $gate]
+            if {[llength $cell] == 1 && [string match ICG* [get_property $cell ref_name]]} {
+                incr ::gate_overrides
+                continue
+            }
+        }
+        lappend other $line
+    }
+    return [join $other \n]
+}
+set gate_overrides 0
+set sdc_messages [unexpected_lines $sdc_messages]
+puts "flat_timing: $session: $gate_overrides clock gates' SE pins held at 0 against scan_en"
 if {[regexp -line {^(Warning|Error).*$} $sdc_messages message]} {
     problem "constraints: $message"
 }
@@ -198,6 +219,7 @@ if {$clock_tree_built} {
 }
 
 set setup_messages [capture { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }]
+set setup_messages [unexpected_lines $setup_messages]
 if {[string trim $setup_messages] ne ""} {
     problem "check_setup: [lindex [split [string trim $setup_messages] \n] 0]"
     puts [join [lrange [split $setup_messages \n] 0 40] \n]
