@@ -31,9 +31,9 @@ gldpc_top_dont_use := $(gldpc_tile_dont_use)
 gldpc_tile_place_scripts := $(addprefix flow/gldpc_tile/,preplace.tcl bit_slices.tcl enum_spread.tcl scan.tcl)
 gldpc_top_place_scripts := $(addprefix flow/gldpc_top/,preplace.tcl scan.tcl)
 
-# The routed database that filling starts from, after the routing ECO stage
+# The routed database that filling starts from, after the routing ECO stages
 gldpc_tile_routed := 7_route_eco
-gldpc_top_routed := 7_route_eco
+gldpc_top_routed := 7_route_eco2
 
 # Each level's views come from its routed, final database.
 gldpc_tile_view_source := 9_final

@@ -12,6 +12,13 @@ $(top_build)/5_cts.hash: flow/gldpc_top/clock_leveling.tcl
 $(top_build)/7_route_eco.hash: flow/gldpc_top/route_eco_prepare.tcl flow/gldpc_top/names.tcl
 $(top_build)/9_final.hash: flow/gldpc_top/names.tcl
 
+# A second routing ECO on the first's database: hold in shift mode and the signal nets that the first's
+# reroute left slow. Filling starts from it (gldpc_top_routed).
+$(eval $(call later_stage,gldpc_top,7_route_eco2,route_eco2,7_route_eco,flow/gldpc_top/settings.tcl))
+$(top_build)/7_route_eco2.hash: flow/scripts/extract.tcl flow/scripts/read_extracted.tcl
+.PHONY: gldpc_top-route-eco2
+gldpc_top-route-eco2: $(top_build)/7_route_eco2.odb
+
 # Tile views
 # The top works from a copy of a complete set of the tile's views, taken once the tile's flow has written
 # READY, so that a rebuild of the tile never changes the top's inputs during a run. The top's stages read it
