@@ -369,3 +369,12 @@ uncertainty. A dash means the stage does not give the figure.
      - 0 (tile: routing, DRC and LVS pass); 0 router markers (top)
      - 4,736 (tile)
      - 36,115 (tile); 52,028 (top)
+   * - `Top, routing ECOs and sign-off of the stream and reset mends <gldpc_top_stream_reset_signoff.rst>`_
+     - top: routing ECO, fill, final, GDS, sign-off (full run); second routing ECO (shift hold, slew), its fill, final, GDS and sign-off's slack, clocks and electrical checks
+     - +36.2 (first ECO, sign-off); +34.7 (second ECO, sign-off)
+     - 0; 0
+     - \-9.3 (first ECO, sign-off, FF shift; +6.5 in func); +7.9 (FF, both modes) (second ECO, sign-off)
+     - \-
+     - 0 router markers after each ECO; routing, DRC and LVS pass (first ECO)
+     - 7,642 (top, first ECO)
+     - 52,245 (first ECO); 52,262 (second ECO)

@@ -13,15 +13,16 @@ gldpc_tile,synth_cells,32898
 gldpc_tile,timed_endpoints,18930
 gldpc_tile,wire_length_um,313388
 gldpc_top,bench_cycles_per_codeword,652
-gldpc_top,cell_area_um2,7365.19
+gldpc_top,cell_area_um2,7642.17
 gldpc_top,core_area_um2,186697
 gldpc_top,die_area_um2,187156
 gldpc_top,excepted_endpoints,119
-gldpc_top,exceptions,17
-gldpc_top,hold_slack_ns,-0.011084
+gldpc_top,exceptions,18
+gldpc_top,hold_slack_ns,-0.00927
 gldpc_top,max_delays_ns,15.382
 gldpc_top,period_ns,0.941
-gldpc_top,setup_slack_ns,-0.018476
-gldpc_top,synth_cells,32842
-gldpc_top,timed_endpoints,48497
-gldpc_top,wire_length_um,2.24679e+06
+gldpc_top,power_mw,246.793
+gldpc_top,setup_slack_ns,0.036232
+gldpc_top,synth_cells,32840
+gldpc_top,timed_endpoints,48509
+gldpc_top,wire_length_um,2.24336e+06

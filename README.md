@@ -9,69 +9,76 @@ AHB-Lite register block sets the iteration count and the default extrinsic
 magnitude. It is built on ASAP7 at 1.0625 GHz (941 ps) as two hardened
 levels, gldpc_tile (eight instances) and gldpc_top.
 
-![Placed top: eight tiles in two mirrored rows around the spine, SRAM columns at both ends](runs/gldpc_top_place.png)
+![Routed top after its routing ECOs: eight tiles in two mirrored rows around the spine, SRAM columns at both ends](runs/gldpc_top_stream_reset_final.png)
 
-**Status: not signed off.** Commit ee753ba changed the top's RTL, so that
-decoding goes on while hresetn is low and in_ready falls only at the edge that
-takes beat 511, and commit b145f23 holds every clock gate's SE pin at 0 in
-both shift SDCs, so that the scan links of gated registers are timed. The
-tile's RTL is unchanged. Both levels were built again from an empty build
-folder on these commits (record "Tile and top, rebuild for the stream and
-reset mends"). The tile came out as before and its sign-off gives SIGNOFF
-OPEN with 24 checks passed, among them setup and hold at every corner in
-both modes, signal slew, routing, DRC, LVS, IR drop, power, gate-level
-simulation and equivalence (figures in [runs/signoff.csv](runs/signoff.csv)).
-Open on the pending list: 3 clock pins at 60.756 ps against the 60 ps slew
-limit at TT, on one leaf, and the mutant score. The top's function run on
-the new RTL passes (eleven bench runs, coverage 100% of lines and 99.5% of
-branches, mutants 28 of 30). The new top routes with zero router
-violations (51 minutes at 14 threads). Before its routing ECO, sign-off's
-slack, clocks and electrical checks read setup -43.1 ps at SS on 27
-endpoints, hold -8.1 ps at FF, no clock pin over 60 ps, port registers up
-to 56.6 ps from their mean (limit 47.05) and 67 signal pins over 320 ps at
-SS (record "Tile and top, rebuild for the stream and reset mends"). Its
-routing ECO was running at this commit. Other routed figures below that name the top come from
-earlier trees and the earlier RTL (commit 1cb5e53: zero router violations,
-and before its routing ECO setup -51.3 ps at SS, hold -13.8 ps at FF, no
-clock pin over 60 ps and port registers up to 70.0 ps from their mean;
-record "Top, clock gates by region").
+**Status: not signed off.** Figures below come from databases built by
+commit af1f2f6 (the first routing ECO's from the same flow before its
+second ECO stage), unless a row names another. Commit ee753ba changed the top's RTL, so that decoding
+goes on while hresetn is low and in_ready falls only at the edge that takes
+beat 511, and commit b145f23 holds every clock gate's SE pin at 0 in both
+shift SDCs, so that the scan links of gated registers are timed. Both levels
+were built again from an empty build folder on these commits.
+
+* Tile: SIGNOFF OPEN with 24 checks passed, among them setup and hold at
+  every corner in both modes, signal slew, routing, DRC, LVS, IR drop,
+  power, gate-level simulation and equivalence (record "Tile and top,
+  rebuild for the stream and reset mends"). Open: 3 clock pins at
+  60.756 ps against the 60 ps slew limit at TT, on one leaf, and the mutant
+  score (a 'tool:' row).
+* Top, after its first routing ECO: the whole sign-off run gives SIGNOFF
+  FAIL with 24 checks passed, among them setup at every corner (+36.2 ps at
+  SS), hold in func (+6.5 ps at FF), clock slew and port registers (43.5 ps
+  from their mean at worst, limit 47.05), routing, DRC, LVS, equivalence,
+  gate-level simulation and power (246.8 mW). It misses hold in shift at FF
+  by 9.3 ps on one path (rst_n through the reset synchronizer's bypass),
+  signal slew on 2 pins (worst 359.0 ps against 320), and the VDD drop by
+  0.011 points (2.011% against 2%, on 7 nodes at one row's end); its
+  levels check is open because the tile's is (record "Top, routing ECOs and
+  sign-off of the stream and reset mends").
+* Top, after a second routing ECO that mends the shift hold and slew
+  misses, the build's default: sign-off's slack, clocks,
+  electrical, equivalence, gate-level simulation, LVS, power and placement
+  checks pass on it (setup +34.7 ps at SS, hold +7.9 ps at FF in both
+  modes, no signal pin over 320 ps, port registers and clock slew within
+  their limits), and its VDD drop is still 2.011%, open. Its whole run, with DRC, routing and the
+  record of figures, is still to be made; [runs/signoff.csv](runs/signoff.csv)
+  holds the first ECO's figures. The top's own checks pass there but the
+  engine's cell count: scan shift through all 33 chains, and flat timing
+  across the levels in all six sessions.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, whose records in
 [runs/](runs/runs.rst) name the commit each ran on. The tile's sign-off
 figures come from commit eb5212e, on a tile rebuilt from an empty build
-folder, and are those of commits 1aed8f9 and 59b1c97 to the last digit; the
-first top's routed
-figures from those of commit 687bc9d (commit a36d909 up to global route),
-and the rebuilt top's routed figures from commit 42fd47b (its tree stage
-mended afterwards in commit df27301).
+folder; the top's routed figures from this commit's records, on the RTL of
+commit ee753ba.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput at four iterations | one codeword per 672 cycles or fewer | 652 cycles | top bench, `+test=workload` |
 | Tile cells | about 26,000 (TEST_PATTERNS 4 to 16) | 32,898 synthesized, 33,217 placed, 36,115 routed (TEST_PATTERNS = 16) | Tile, second pass to global route; Tile, leaf drivers sized up in the first round |
-| Top's own cells | about 17,000 | 32,842 synthesized, 42,715 placed, 49,585 after its tree, 51,390 after global route; rebuilt with the fanout bound: 44,146 placed, 48,597 after its tree | Top, first synthesis; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views |
-| Engine cells | about 225,000 | 308,451 placed (+37%), 337,259 routed (+49.9%), open | check_targets on the routed levels: top 49,995 + 8 x tile 35,908 (Top, detailed route of the rebuild and its sign-off run) |
+| Top's own cells | about 17,000 | 32,840 synthesized, 44,288 placed, 52,028 after global route, 52,245 after the first routing ECO, 52,262 after the second | Tile and top, rebuild for the stream and reset mends; Top, routing ECOs and sign-off of the stream and reset mends |
+| Engine cells | about 225,000 | 341,208 after the top's second routing ECO (+51.6%), open: top 52,288 + 8 x tile 36,115 | check_targets on the final levels (Top, routing ECOs and sign-off of the stream and reset mends) |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | WNS no worse than -47 ps at placement | tile +86.3 ps, top +90.5 ps (rebuilt top +13.9 ps) | Tile, second pass to global route; Top, SRAM stacks centered on the spine; Top, rebuild to global route on provisional tile views |
-| Setup after routing, sign-off at SS | met | tile +2.9 ps (TT +105.2, FF +160.9); rebuilt top -18.5 ps on 3 endpoints before its routing ECO, on a netlist found wrong (first top -44.3 ps) | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
-| Hold, sign-off at FF, 8 ps | met | tile +5.9 ps at FF, +9.2 TT, +13.1 SS; rebuilt top -11.1 ps at FF on 8 endpoints before its routing ECO, the other corners met (first top -25.3 ps) | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
-| Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | func setup -44.3 ps SS, hold -8.6 SS, -8.9 TT, -25.3 FF; boundary paths 3 to 43 ps worse flat than on the views | Top, first sign-off runs on the routed top |
-| Port registers from their mean clock arrival | within 47.1 ps | tile 30.2 ps; top 27.6 ps slow, 21.0 ps fast after its tree; rebuilt top 28.3 ps slow, 39.6 ps fast after its tree (the chains' last flops now count, as they drive the scan output ports) | Tile, routing ECO with a second round on the extracted routes; Top, clock trunk against the global route; Top, rebuild to global route on provisional tile views |
-| Clock pin slew at TT | at most 60 ps | tile 60.756 ps on 3 of 4,642 pins, open and pending (63.4 ps on 4 before the leaf resize); rebuilt top 282 of 8,755 pins over, worst 241.5 ps, before its routing ECO, on the tree since cut to the cluster diameter | Tile, leaf drivers sized up in the first round; Top, detailed route of the rebuild and its sign-off run |
-| Signal slew | at most 320 ps | tile none over at any corner (1 pin at 349.4 ps before the ECO's second round); rebuilt top 55 pins at SS, 4 at TT, 3 at FF before its routing ECO, worst 375.5 ps | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
-| SLVT share | at most 25% a level | tile 1.4% (503 of 35,908); top 0.4% after global route | Tile, routing ECO with a second round on the extracted routes; Top, trunk nodes kept off the SRAM columns |
+| Setup after routing, sign-off at SS | met | tile +2.9 ps (TT +105.2, FF +160.9); top +36.2 ps (TT +135.0, FF +182.3) after its first routing ECO, +34.7 ps (TT +134.9, FF +182.2) after the second | Tile, leaf drivers sized up in the first round; Top, routing ECOs and sign-off of the stream and reset mends |
+| Hold, sign-off at FF, 8 ps | met | tile +5.9 ps at FF, +9.2 TT, +13.1 SS; top in func +6.5 ps at FF, +6.7 TT, +7.8 SS, in shift -9.3 ps at FF on one path after its first routing ECO; +7.9 ps at FF, +8.8 TT, +8.3 SS in both modes after the second | Tile, leaf drivers sized up in the first round; Top, routing ECOs and sign-off of the stream and reset mends |
+| Flat timing across the levels, both netlists and each copy's SPEF | met, and close to the top's own timing | after the top's first routing ECO: func met (setup +33.5 ps SS, hold +3.4 ps FF), shift hold -8.6 ps FF and -0.9 ps TT on the top's own shift path; flat minus views 0.0 ps on every worst slack but -2.7 ps (func setup SS) and -3.1 ps (func hold FF); after the second (build/flat_timing/9_final): PASS in all six sessions, func setup +33.5 ps SS, hold +3.4 ps FF, shift hold +3.4 ps FF; paths into the tiles 18.0 to 47.5 ps worse flat in setup and 6.4 to 13.2 ps in hold, met | Top, routing ECOs and sign-off of the stream and reset mends |
+| Port registers from their mean clock arrival | within 47.1 ps | tile 30.2 ps; top 35.9 ps SS, 38.9 TT, 43.5 FF (sign-off, after the first routing ECO) | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
+| Clock pin slew at TT | at most 60 ps | tile 60.756 ps on 3 of 4,642 pins, open and pending; top 40.7 ps at worst, none over (8,755 pins) | Tile, leaf drivers sized up in the first round; Top, routing ECOs and sign-off of the stream and reset mends |
+| Signal slew | at most 320 ps | tile none over at any corner; top 2 pins over at SS after the first routing ECO (worst 359.0 ps, a scan_en branch to a clock gate), none over at any corner after the second | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
+| SLVT share | at most 25% a level | tile 1.4% (503 of 35,908); top 2.1% (1,122 of 52,245 after the first routing ECO) | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
 | Tile outline | 2.5:1, 62% | 136.944 x 54.810 um, 2.499:1, 63.0% placed | tile floorplan check |
 | Tile pins | one long edge, M1 to M6 | south edge, M5; routing M2 to M6 | tile floorplan check |
 | Bit-slice registers outside their columns | 0 | 0 of 2,688 | tile floorplan check |
 | Top floorplan | mirrored rows, SRAMs at the ends, channels at most 10 um, input west, output east, AHB north | 849.474 x 220.320 um, 9.936 um channels, SRAM stacks centered on the spine, all 277 items pass | Top, SRAM stacks centered on the spine |
 | Global route | no overflow | tile 0 edges; top 0 edges on the first pass and on provisional views; rebuilt top 71 edges at the tile rows' corners on the shape-drawn tile abstract, 0 on the fixed one, 0 on the tree with cut leaves (36 on the tree before), 0 on the trees with repeaters | Tile, second pass to global route; Top, trunk nodes kept off the SRAM columns; Top, rebuild to global route on provisional tile views; Top, tree leaves cut to the cluster diameter; Top, far branches of the tree builder |
-| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers, also on the rebuild (3 h 10 min at eight threads) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route to zero markers; Top, detailed route of the rebuild and its sign-off run |
-| LVS | clean | tile clean (connectivity traced from the GDS; the kit has no LVS deck); rebuilt top clean (the first top's short into a tile is gone with the fixed abstract) | Tile, routing ECO with a second round on the extracted routes; Top, detailed route of the rebuild and its sign-off run |
-| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top 1.94% VDD, 1.73% VSS from the bumps (sign-off's ir check passes) | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top |
-| Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the placed and the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists of the first pass and on the rebuilt top's tree netlist with the routed tile's | Tile, routing ECO with a second round on the extracted routes; Top, first sign-off runs on the routed top; Top, rebuild to global route on provisional tile views |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | the sign-off command's function run on the RTL of commit ee753ba (top), the tile's sign-off run on commit eb5212e; Tile, mutants after the result-register change |
-| Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | same |
+| Detailed route, DRC | clean | tile 0 router markers, DRC clean; top 0 router markers after each routing ECO, DRC, routing and LVS checks pass after the first | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
+| LVS | clean | tile clean, top clean (connectivity traced from the GDS; the kit has no LVS deck), after the top's first routing ECO | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
+| Static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.36% at 13.9 mW; top VDD 2.011%, open (7 of 2,955,829 nodes over 2%, on one row's end at the west SRAM column), VSS 1.86%, at 246.8 mW, after the first routing ECO, and 2.011% again after the second | Tile, routing ECO with a second round on the extracted routes; Top, routing ECOs and sign-off of the stream and reset mends |
+| Scan | full scan, 4 chains a tile, 33 at the top | tile 4 chains of 1,160 and 1,161, shift simulation passes on the final netlist; top 33 chains of 45 to 1,433 flops, shift simulation passes on the final netlists after the first routing ECO and after the second | Tile and top, rebuild for the stream and reset mends; Top, routing ECOs and sign-off of the stream and reset mends |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 15/20; tile 24/30 (open, pending) and 15/20 | the top's sign-off run after its first routing ECO; the tile's sign-off run on commit eb5212e and its mutants run again (build/signoff/tile_mutants_s14) |
+| Coverage | 90% lines and branches | top 100% and 99.5%, tile 100% and 100% | the same sign-off runs |
 
 ## What is closed and what is open
 
@@ -80,15 +87,13 @@ the RTL of both levels at full size, the self-checking testbench (eleven runs at
 the top, five at the tile), the gated-clock check around it, coverage, the
 constraints of both modes with the proof behind the shift-mode exception
 (tests/formal), synthesis, scan insertion and stitching, floorplan, power
-grid and placement of both levels within the timing target, the tile's
-clock tree, global route, detailed route and sign-off record, and the top's
-designed clock tree and global route without overflow. The CI test command
-(`make ci`, 12 steps) passed on a fresh clone of commit e5231e2 with HOME
-set to an empty folder (`ci: 12 passed, 0 failed`, about 32 minutes,
-niced), and CI passed on the landing of commit 1086702 (1,272 s). It has not
-run on commits ee753ba to this one (RTL, bench, shift SDCs, the top's
-synthesis settings, records); on them the sign-off command's function run
-of the top and the early runs of both levels pass outside CI.
+grid, placement, clock tree, global and detailed route of both levels, the
+tile's routing ECO and sign-off record, and the top's routing ECO with one
+whole sign-off run on it. The CI test command (`make ci`, 12 steps) passed
+on a fresh clone of commit e5231e2 with HOME set to an empty folder
+(`ci: 12 passed, 0 failed`, about 32 minutes, niced), and CI passed on the
+landing of commit 97a528a (1,022 s), the first with the RTL of commit
+ee753ba.
 
 Open:
 
@@ -100,20 +105,18 @@ Open:
 * the tile's mutants: 24 of 30 against 26, with four survivors argued
   equivalent and two caught only by the gated-clock checks, which the
   sign-off bench may not make (a pending row starting with 'tool:'; the
-  same six again with signoff 1.6d in every run since, last in the tile's
-  sign-off run on commit eb5212e);
-* the top: routed on the RTL of commit ee753ba with zero router
-  violations, after a global route that needed 16 of the router's extra
-  rounds (the cap is now 25). Before its routing ECO it misses setup by
-  43.1 ps at SS, hold by 8.1 ps at FF, the port-register spread by 9.6 ps
-  and signal slew on 67 pins, worst the test enable of a clock gate copy at
-  738.6 ps. Then: the routing ECO, one whole sign-off run, flat timing and
-  the top's own checks (record "Tile and top, rebuild for the stream and
-  reset mends");
+  same six in every run with signoff 1.6d, last build/signoff/tile_mutants_s14);
+* the top's static IR drop on VDD, 2.011% against 2%, on the M1 rail of one
+  row whose end meets the west SRAM column, where two clock repeaters of a
+  macro crossing stand abutted and the rail is fed from one side only. A
+  placement rule that keeps such repeaters off a row's last sites, or a
+  feed at the column's edge, is the mend; neither is in the flow yet;
+* the whole sign-off run on the top's second routing ECO, with DRC,
+  routing and `--record`;
 * `make signoff` end to end from a clean checkout, which takes the tile and
   then the top through their whole flows (about three and seven hours at
   eight threads);
-* the engine's cell total (308,451 placed against about 225,000), which
+* the engine's cell total (341,208 against about 225,000), which
   follows from TEST_PATTERNS = 16 and the top's inverters and repair
   buffers.
 
@@ -137,6 +140,7 @@ which is the project's sign-off and is needed by CI and by every check below.
 | `make gldpc_tile-place` | the tile from RTL to placement (`NUM_CORES`, default 4) |
 | `make gldpc_tile-gds`, `make gldpc_tile-views` | the tile to GDS through its routing ECO stage, and its LEF and Liberty views |
 | `make gldpc_top-place`, `make gldpc_top-route` | the top to placement or detailed route, on the tile's views (`TILE_VIEWS` can name a copy, such as the one `make gldpc_top-tile-snapshot` takes) |
+| `make gldpc_top-gds` | the top to GDS through its two routing ECO stages (`7_route_eco`, then `7_route_eco2` for hold in shift and the last slow pins) |
 | `make gldpc_top-power-sources` | writes `signoff/gldpc_top.power.toml`, the bumps' feed points for the top's power and IR checks, from the power grid stage |
 | `signoff run signoff/gldpc_tile.toml` | sign-off of the tile; then the same for the top |
 
